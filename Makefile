@@ -1,0 +1,25 @@
+SHELL := /bin/bash
+PYTHON ?= python3
+BUILD := build
+
+.PHONY: all model cases sim ci signoff clean
+
+all: sim
+
+# REFERENCE MODEL AND VECTORS
+model:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/gen_cases.py --check
+
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+include tb/sim.mk
+include flow/flow.mk
+include signoff/signoff.mk
+
+# CONTINUOUS INTEGRATION
+ci: model sim ci-signoff ci-place-head early check-targets
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, on the requirements and the plan alone, by readers who had no part in it. Each finding below gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R15 come from the first round and S1 to S6 from the second. Test names are runs of the top-level testbench (``+test=NAME``) and cases of the reference model (``tests/cases/NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An update S[i][j] += k[i] v[j] with o[i] = sum_j S[i][j] q[j] matches the query against the values. One token with k = 64 e0, v = 64 e1, q = 64 e0 and zero decay gives o = 0, where (q.k) v is non-zero at index 1.
+     - serious
+     - S[i][j] = sat(decay(d[i], S[i][j]) + (v[i] k[j]) >> shift). Lanes share d[i] and v[i], lane p has k[j] and q[j].
+     - Model test of the R1 token, case ``basic`` in run ``basic``, and the workload against the model.
+   * - R2
+     - A token-layer that starts one cycle after the previous one in the same layer half reads ``u_state_e0`` in the cycle in which the previous one writes group 124 there. A one-cycle stall inside a token-layer does the same.
+     - serious
+     - The read stream never pauses inside a token-layer, and a token-layer starts after a gap of 0, 2, 4 or at least 5 cycles (spec, State memory and bank alternation). ``res_ready`` never stalls the loop.
+     - Run ``gaps`` (paced so that gaps of 1 to 3 cycles are requested) and run ``backpressure``, with the sequencer's assertion that no state macro reads and writes in one cycle.
+   * - R3
+     - The heads need 512 bits of activations a cycle and the ingress carries 256, so back-to-back tiles reach at most 96 MACs a cycle.
+     - serious
+     - Each activation tile runs against three column groups with nine columns of weights resident.
+     - Run ``workload``, ``FIGURE conv_macs_per_cycle``.
+   * - R4
+     - At 6 lanes the words of one macro word straddle two lane cycles, so the write-back comes six cycles after the read, an even latency.
+     - serious
+     - ``LANES`` is 8 and the sequencer stops elaboration for any other value.
+     - First synthesis count in runs/.
+   * - R5
+     - With ``rst_n`` low and ``ring_rst_n`` high, the ring stop accepts a write to a core register that cannot be served, and the handshake cannot return to idle.
+     - serious
+     - The core's synchronized reset crosses into the ring domain, requests for the engine pass on unchanged while it is set, and the ring side abandons an access in flight.
+     - Run ``core_reset``.
+   * - R6
+     - During ``ring_rst_n`` a synchronously reset output register drops packets for other stops.
+     - serious
+     - The forwarding register has no reset and loads the ring input every ring cycle.
+     - Run ``ring_reset``.
+   * - R7
+     - The value-key product added without a shift saturates the state on the fourth token at decay 115/128 and k = v = 100.
+     - minor
+     - The layer's shift is applied to the product before the add.
+     - Case ``basic`` (shift 0 and 15, extreme values).
+   * - R8
+     - A 256-bit q vector and its header cannot share one 256-bit beat.
+     - minor
+     - Packets are a header beat and payload beats ended by ``in_tlast``.
+     - Interface specification, all runs.
+   * - R9
+     - With K_h = 4 a tile computes in 4 cycles but its 24 partials take 6 cycles on the result bus.
+     - minor
+     - The specification gives the K_h for full rate. With the holding register's pass rule it is 11, not 6, because the partials reach the register 5 cycles after the pass's last read.
+     - Case ``basic`` (K_h = 1, 5, 6, 11) checks results, not rate.
+   * - R10
+     - A reset asserted asynchronously just before an edge lets the upstream complete a beat that the ingress drops.
+     - minor
+     - Assertion and release both pass through the synchronizer, and the ports are gated by the synchronized reset.
+     - Run ``core_reset`` (reset in mid-traffic, ``in_tready`` low while in reset).
+   * - R11
+     - The pass-through has no flow control, so a reset of its stages loses writes silently.
+     - minor
+     - The stages have no reset and there is no pass-through reset.
+     - Every run checks the pass-through from its first clocks.
+   * - R12
+     - ECO flops placed on the convolution accumulators' gated leaf are not clocked in attention mode.
+     - minor
+     - They join a leaf under the write register's gate, or an ungated leaf.
+     - ECO equivalence and case ``sos_eco``.
+   * - R13
+     - (8,076 + 26,000 x 0.13) / 0.52 gives 182 x 121.5 um, not 188 x 125 um (48.7%).
+     - minor
+     - First estimate 182 x 121.5 um, set again from the first placement.
+     - Floorplan utilization in runs/.
+   * - R14
+     - The top's units (about 3,300 flops, sixteen 32-bit three-input adders, about 1,150 pass-through repeaters) reach about 18,000 cells as placed.
+     - minor
+     - Planned size corrected after the first synthesis.
+     - First synthesis count of ``lae_top`` in runs/.
+   * - R15
+     - With both boundary registers next to the pins, a head register clocked 30 ps after the spine register fails hold at FF.
+     - minor
+     - The top's tree reaches each head's ``clk`` early by the head's insertion delay, and the head's constraints carry minimum delays.
+     - Flat timing across the hierarchy at FF.
+   * - S1
+     - Attention on all heads at full sender rate: one round needs 32 to 48 ingress beats against 128 cycles of compute, so a third set of vectors arrives while both vector sets are in use and overwrites live data. Weights can likewise overwrite those that a tile still reads.
+     - serious
+     - Each head returns ``cmd_free`` pulses as vector sets and activation memories are released. The ingress counts them and holds a header until its heads have room. WEIGHT and TABLE wait until every head is idle.
+     - Runs ``workload`` and ``modes`` (the sender never paces itself).
+   * - S2
+     - A tile beat of four 64-bit words for one head needs four cycles of the head's 64-bit activation port, so loading eight heads takes 1,024 cycles against 384 of compute, 72 MACs a cycle.
+     - serious
+     - A tile payload beat carries one 64-bit word for each of four heads, alternating between heads 0 to 3 and 4 to 7. WEIGHT and TABLE beats use the same layout.
+     - Run ``workload``, ``FIGURE conv_macs_per_cycle``.
+   * - S3
+     - Attention results carry no head number, and the merge order at a reduction node is undefined, so the receiver cannot tell which head an egress beat belongs to.
+     - serious
+     - Each node forwards one head's 8 beats whole, in the order upper head, lower head, east. Every round uses all eight heads, so the egress order is 0, 4, 1, 5, 2, 6, 3, 7 with one head a beat.
+     - Model egress order test, every run compares the egress in order.
+   * - S4
+     - Start of segment set only on the first token-layer of a segment clears one layer of eight in the changed revision, so the other layers carry the previous utterance's state.
+     - serious
+     - The flag is set on the first token of a segment for every layer, eight times a segment in each head.
+     - Case ``sos`` (all eight layers with non-zero old state) and ``sos_eco`` for the changed revision.
+   * - S5
+     - Row scales are stored in the decay memory but no equation, multiplier or port applies them, so different scales for rows 0 and 1 give equal outputs.
+     - serious
+     - y[i] = (o[i] r[i] + 64) >>> 7, with r read beside d and applied by one shared multiplier in ``head_result``, one row every four cycles.
+     - Case ``workload`` (random row scales) and the model tests.
+   * - S6
+     - A ring request accepted in the window before the ring side sees a core reset is taken off the ring and never answered, so the requester waits forever.
+     - serious
+     - The stop keeps the request until its access completes, and if a core reset cuts it, passes the original request on unchanged in the first empty slot, as for requests during reset.
+     - Run ``both_resets`` (core reset in each cycle of a ring access) and run ``core_reset``.

@@ -1,0 +1,341 @@
+kakinada-lae specification
+==========================
+
+kakinada-lae is the linear-attention and convolution engine of a wearable speech-and-vision NPU. Eight identical head partitions (``lae_head``, instances ``u_head0`` to ``u_head7``) sit in two rows on either side of a horizontal spine in the top (``lae_top``). Each head has eight lanes. A lane has one INT8 multiplier and two 16x8 multipliers, so a head has 24 and the engine 192. In attention mode a lane updates one INT16 state word a cycle and multiplies it by the query. In convolution mode the same multipliers run INT8 matrix tiles. The top unpacks a 256-bit AXI4-Stream of queries, keys, values and tiles, sums or gathers the heads' results, requantizes them to INT8 and sends them out on a 256-bit AXI4-Stream. A 288-bit write bus of the image processor crosses the engine on its own clock, and a register ring reaches it at its south-west corner.
+
+The target is ASAP7 with its fakeram macros at 800 MHz. Ports, packets and registers are given in *Interface of kakinada-lae*.
+
+Levels and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Copies
+     - Sign-off configuration
+   * - partition
+     - ``lae_head``
+     - 8 (``u_head0`` to ``u_head7``)
+     - ``signoff/lae_head.toml``
+   * - top
+     - ``lae_top``
+     - 1
+     - ``signoff/lae_top.toml``
+
+Heads 0 to 3 form the upper row (orientation R0) and heads 4 to 7 the lower row (MX), so head k and head k+4 face each other across the spine in column k.
+
+The modes are ``func`` and ``shift``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period in ``func``
+     - Period in ``shift``
+     - Contains
+   * - core
+     - ``clk``
+     - 1.25 ns
+     - 10 ns
+     - Heads, ingress, reduction, requantizer, egress, register file, core side of the ring handshake
+   * - pass-through
+     - ``pt_clk``
+     - 1.00 ns
+     - 10 ns
+     - The two pass-through stages
+   * - ring
+     - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - Ring stop
+
+The three clocks are asynchronous to each other. Setup uncertainty is 3% of each period (37.5, 30 and 300 ps), hold uncertainty 8 ps, and on-chip variation 5% early and late. Setup is met at SS (0.63 V, 100 C) and hold at SS and FF. The SRAMs have a typical timing view only, so they are derated by 10% and every figure that rests on them is an estimate.
+
+In ``shift`` every clock runs at 10 ns with ``scan_en`` and ``test_mode`` at 1. Scan chains never mix clock domains.
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Ring to core: the ring side holds address, write flag and write data stable and raises a request. The core synchronizes the request in two stages, performs the access and raises an acknowledge with the read data held. The ring side synchronizes the acknowledge, takes the read data, and drops the request. The core drops the acknowledge when it sees the request low. Data are qualified by the synchronized request or acknowledge.
+- Core reset into the ring domain: the core's synchronized reset passes through a two-stage synchronizer clocked by ``ring_clk``.
+- ``rst_n`` and ``ring_rst_n``: each passes through a two-stage synchronizer of its own domain, both at assertion and at release.
+- The pass-through bus has no crossing. Its data and its valid bit stay in ``pt_clk``.
+
+Resets
+~~~~~~
+
+Both resets are active low. The clock must run during reset. A domain is in reset while its synchronized reset is asserted. Every flip-flop has a synchronous reset or none, because no ASAP7 scan flip-flop has an asynchronous one. ``test_mode`` bypasses both synchronizers so that capture is controllable.
+
+The core reset reaches the heads as a registered synchronous reset: the synchronizer output is registered once at the west end and once in each column of the spine, and registered again inside each head. Its minimum length of 64 ``clk`` cycles is set by the slowest item it must clear:
+
+- the synchronizer (2 cycles), the spine stages (up to 5) and the head's own register and reset (4);
+- the ring domain seeing the core in reset, which takes up to 3 ``ring_clk`` cycles, or 24 ``clk`` cycles, before the ring side abandons an access;
+- the ring side's request then falling before the core leaves reset, so that the core does not start a new access on a stale request, another 3 ``ring_clk`` cycles.
+
+This gives 59 ``clk`` cycles, rounded up to 64.
+
+The ring reset's minimum length is 4 ``ring_clk`` cycles: 2 for its synchronizer and 2 for the stop's control to clear. The ring side then waits for the acknowledge to be low before it raises a new request, so no core cycles need to be covered.
+
+What each reset does alone is given in *Interface of kakinada-lae*, section Resets.
+
+Head partition
+--------------
+
+Each head holds a command ingress (``head_ingress``), a sequencer (``head_sequencer``), eight lanes (``head_lane``), a result unit (``head_result``) and eight SRAMs.
+
+Attention
+~~~~~~~~~
+
+Each head keeps eight layers of recurrent state. Layer l's state S is a 32x32 matrix of INT16, with rows i indexed by the value dimension and columns j by the key dimension. A token-layer takes the head's vectors q, k, v (32 INT8 each), the layer l, the layer's shift sh (0 to 15) and the start-of-segment flag. With the decay d[i] and row scale r[i] of layer l read from the decay memory, it computes for every i and j:
+
+.. code-block:: text
+
+   D[i][j]  = (S[i][j] * d[i] + 64) >>> 7                  decayed term, round half up
+   P[i][j]  = (v[i] * k[j]) >>> sh                         value-key product, floor
+   S'[i][j] = sat16(D[i][j] + P[i][j])                     new state, written back
+   o[i]     = sum over j of S'[i][j] * q[j]                29 bits
+   y[i]     = (o[i] * r[i] + 64) >>> 7                     head output, INT32
+
+``>>>`` is an arithmetic shift right and ``sat16`` clamps to -32768 to 32767. d and r are unsigned 8-bit values in units of 1/128, so 128 is 1.0 and 255 is 1.99. The widths follow from the ranges: |S d| < 2^23, so D fits in 17 bits. |S' q| <= 2^22, and 32 of them fit in 28 bits plus sign. |o r| < 2^36, so y fits in 30 bits.
+
+**Start of segment.** In this revision the flag clears the output accumulator only: the head's outputs y of a flagged token-layer are all zero, while the state is updated as usual. The user sets the flag on the first token of a segment for every layer, so eight times a segment in each head. The changed revision (see ECO frame) also forces D to zero in every lane, so the flagged token-layer restarts the layer from S' = sat16(P).
+
+Decay memory entry for layer l and row i, at address 32 l + i:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[7:0]``
+     - decay d
+   * - ``[15:8]``
+     - row scale r
+   * - ``[31:16]``
+     - not used, written as zero
+
+State memory and bank alternation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A row group is eight words of one state row, S[i][8m .. 8m+7], with group number g = 4i + m, so a layer has 128 groups and one 128-bit macro word holds one group, word ``8m + p`` of the row in bits ``[16p+15:16p]``. Lane p works on column j = 8m + p. All lanes work on the same row, so d[i] and v[i] are shared.
+
+Group g of layer l sits in bank g mod 2. Bank E is ``u_state_e0`` (layers 0 to 3) and ``u_state_e1`` (layers 4 to 7), bank O is ``u_state_o0`` and ``u_state_o1``, and the address is 64 (l mod 4) + g / 2.
+
+A token-layer reads group t in cycle t (t = 0 to 127) and writes it back in cycle t + 5, in the other bank from the one read in that cycle. The five cycles are fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - t
+     - SRAM read of group t (address registered in t - 1)
+   * - t + 1
+     - Bank select into the read register
+   * - t + 2, t + 3
+     - Decay multiply (two stages), value-key product beside it
+   * - t + 4
+     - Add and saturate into the write register
+   * - t + 5
+     - SRAM write of group t
+
+An even latency would put a read and a write on the same single-port macro, and so would any odd gap in the read stream shorter than the latency. The sequencer therefore keeps to these rules:
+
+- The read stream never pauses inside a token-layer. ``res_ready`` never stalls it.
+- A token-layer starts only when its q, k and v are complete and the result unit has room for its 8 result beats.
+- A token-layer that follows another in the same layer half (layers 0 to 3, or 4 to 7) starts after a gap of 0, 2, 4 or at least 5 cycles after the previous one's last read. A gap of 1 or 3 cycles is stretched by one cycle. The derivation: the previous layer writes groups 123 to 127 in the 5 cycles after its last read, in banks O, E, O, E, O. A new layer's read of group y after a gap of n falls in the write slot of group 123 + n + y, which is in the same bank when n is odd.
+
+An RTL assertion in the sequencer checks in every cycle that no state macro is asked to read and write at once.
+
+The query products S' q of the eight lanes are summed and accumulated over the four groups of a row into o[i]. The shared row-scale multiplier in the result unit then forms y[i], one row every four cycles. Four rows make one result beat.
+
+Convolution
+~~~~~~~~~~~
+
+A tile is an INT8 matrix product split over the heads along the reduction dimension. Each head holds an activation tile of 8 rows by K_h reduction steps (K_h = 1 to 128) and 9 columns of weights. Head h computes the partial sums
+
+.. code-block:: text
+
+   C_h[p][c] = sum over k of a[p][k] * w[k][c]       p = 0..7, c = 0..8, 24 bits
+
+and the top adds the eight partials, C[p][c] = sum over h of C_h[p][c].
+
+Activation word k (64 bits) holds a[p][k] in byte p. Weight word 2k holds w[k][0..5] in bytes 0 to 5, and weight word 2k + 1 holds w[k][6..8] in bytes 0 to 2. The other weight bytes are not used.
+
+Loop order: a tile runs three passes, one a column group cg = 0, 1, 2 (columns 3cg to 3cg + 2). A pass reads activation word k and the weight word of its group in cycle k, k = 0 to K_h - 1, so lane p multiplies a[p][k] by the three weights of the group, and accumulates 24 partials. Passes follow each other with no gap, and so do tiles, as long as the next tile's activations are in place and the result rule below allows. After its third pass a tile frees its activation memory.
+
+A pass's 24 partials are copied to a holding register when the pass ends, and leave the head in 6 result beats in the order 3p + m. A pass starts only when the results of every earlier pass but the one just before have left the head. The holding register is then free when the pass ends, whatever ``res_ready`` did.
+
+Full rate needs K_h of at least 11: the partials of the pass before reach the holding register 5 cycles after that pass's last read and need 6 cycles on the result bus. Smaller tiles are computed correctly at a lower rate.
+
+The weights of the nine columns stay in ``u_weight`` for as many tiles as the user wants and are loaded only while the heads are idle. One TILE packet carries one word for each head in every two beats (see *Interface of kakinada-lae*), so loading the next tile takes 2 K_h + 1 ingress beats against 3 K_h cycles of compute, and the memory swap costs no cycle.
+
+Lanes and multipliers
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Multiplier
+     - Attention
+     - Convolution
+   * - INT8 (8x8)
+     - v[i] k[j]
+     - a[p][k] w[k][3cg]
+   * - first 16x8
+     - S[i][j] d[i] (d unsigned)
+     - a[p][k] w[k][3cg+1]
+   * - second 16x8
+     - S'[i][j] q[j]
+     - a[p][k] w[k][3cg+2]
+
+Between a token-layer and a tile, in either order, the sequencer waits until the lanes' pipeline is empty, because the two modes use the second 16x8 multiplier in different stages.
+
+``LANES`` is a parameter of the lane array and must be 8. The sequencer stops elaboration for any other value, because with fewer lanes a macro word straddles two lane cycles and the write-back cannot come at an odd latency.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Content
+   * - ``u_state_e0``, ``u_state_e1``
+     - fakeram_256x128
+     - 16.72 x 84
+     - Even row groups, layers 0 to 3 and 4 to 7
+   * - ``u_state_o0``, ``u_state_o1``
+     - fakeram_256x128
+     - 16.72 x 84
+     - Odd row groups
+   * - ``u_decay``
+     - fakeram7_256x32
+     - 8.36 x 42
+     - Decay and row scale, 8 layers x 32 rows
+   * - ``u_act0``, ``u_act1``
+     - fakeram_256x64
+     - 16.72 x 42
+     - Ping-pong activation tiles (128 words used)
+   * - ``u_weight``
+     - fakeram_256x64
+     - 16.72 x 42
+     - Weights, two words a reduction step
+
+The wrappers are ``lae_sram_256x128``, ``lae_sram_256x64`` and ``lae_sram_256x32``. The macros are single-port, read data appear one cycle after the address, and their pins are all on one edge on M4. The macro area of a head is 4 x 1404.5 + 3 x 702.2 + 351.1 = 8,076 um2.
+
+Head command path
+~~~~~~~~~~~~~~~~~
+
+``head_ingress`` registers the command port and writes the vectors into one of two vector sets, and the memory words into their SRAMs one cycle later. It queues jobs for the sequencer in arrival order. ``head_result`` returns a ``cmd_free`` pulse as each vector set or activation memory is released.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Domain
+     - Place
+   * - ingress and broadcast
+     - ``top_ingress``
+     - core
+     - West end, one broadcast register stage a column along the spine
+   * - reduction
+     - ``top_reduce`` (``u_reduce0`` to ``u_reduce3``)
+     - core
+     - Spine, one node a column
+   * - requantizer
+     - ``top_requant``
+     - core
+     - West end
+   * - egress
+     - ``top_egress``
+     - core
+     - West end
+   * - register file
+     - ``top_regs``
+     - core
+     - West end
+   * - ring stop
+     - ``top_ring``
+     - ring
+     - West end, near the south-west corner
+   * - pass-through
+     - ``top_passthru``
+     - pass-through
+     - Stage 1 at the west edge, stage 2 at the east edge
+   * - resets
+     - ``top_reset``
+     - each
+     - West end
+
+**Ingress.** The ingress registers each accepted beat, decodes the header, checks the heads' free counts, and sends each beat eastward through one register stage a column. The stage of column k drives the command ports of heads k and k + 4. ``cmd_flags[3:2]`` of those heads is tied to k.
+
+**Reduction.** Node k takes result beats from its upper head k, its lower head k + 4 and the node to its east, through small input buffers, and sends its output west. For convolution partials it waits for a beat from all three (two at node 3) and adds them lane by lane. For attention outputs it forwards one head's 8 beats whole, in the order upper head, lower head, then the beats of the 2 (3 - k) heads that come from the east. Node 0 feeds the requantizer.
+
+**Requantizer.** For each value x (INT32) it forms z = sat8((x M + R) >>> s), with M and s from ``REQUANT_ATT`` or ``REQUANT_CONV`` and R = 2^(s-1) for s > 0, else 0.
+
+**Egress.** It packs one head's 32 outputs, or one pass's 24 sums, into one beat, and sets ``out_tlast`` on the eighth head of a round or the third pass of a tile.
+
+**Ring stop and registers.** See *Interface of kakinada-lae*.
+
+**Pass-through.** Two register stages on ``pt_clk`` with no reset. The bus's own valid bit is data to the engine.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is a scan flip-flop. A head has eight chains of about equal length, stitched by placement. The top has eleven: chains 0 to 7 run through chain k of each head in turn, then through the top's core flip-flops, chains 8 and 9 hold the pass-through stages and chain 10 the ring domain. No chain ends on the first stage of a synchronizer. The RTL declares the scan ports and ties the outputs low. The chains are inserted in the flow.
+
+Clock gates are ASAP7 ICG cells behind the wrapper ``lae_clock_gate``, with their test enable on ``scan_en``. The heads gate the vector sets, the lanes' pipeline (the write register's gate), the convolution accumulators and holding register, and the result buffer. The ECO flip-flops belong on the write register's gate or an ungated leaf, never on the accumulators' gate, which does not run in attention mode.
+
+Floorplan
+---------
+
+Head
+~~~~
+
+The outline is a rectangle of 3:2 at 52% utilization, (macro area + cell area) / 0.52. With about 0.13 um2 a cell and 26,000 cells the first estimate is (8,076 + 3,380) / 0.52 = 22,031 um2, or 182 x 121.5 um. The outline is set again from the first placement's cell area, and snaps to two row heights (0.54 um) in y and the M5 pitch in x so the mirrored copies sit on track.
+
+- The pins are on the south edge, toward the spine, on M5 and M3, grouped by interface in the order command, result, scan from west to east.
+- The macros are in one band along the north edge, 84 um high and flush with the core edge, pins facing the channels. From west to east: ``u_state_e0`` (MY) and ``u_state_o0`` (R0) facing channel A, ``u_act0`` over ``u_act1`` (MY) and ``u_weight`` over ``u_decay`` (R0) facing channel B, ``u_state_e1`` (MY) and ``u_state_o1`` (R0) facing channel C. Each channel is 22 um wide, since it takes two pin edges of about 270 pins.
+- The lanes, sequencer and ports fill the band of about 37 um between the macros and the south edge. Soft blockages keep cells out of the upper part of each channel, which is for wires.
+- Routing is M1 to M5. M5 crosses the macros vertically.
+- Power: M1 and M2 rails, M5 straps over the whole head, and the macros' supply pins reached from M5. The M5 straps are the head's supply pins.
+
+Top
+~~~
+
+Two rows of four heads on the spine, columns 0 to 3 from west to east. The channels between heads, and at the die's west and east edges, are at most 12 um. The spine starts at 48 um. It carries the broadcast eastward (about 276 wires), the reduction westward (about 136) and the pass-through eastward (288), about 700 horizontal wires on M4 and M6. If global routing overflows there, the pass-through moves to M6 over the upper row with its repeaters in the channels. Routing is M1 to M7. Ingress and egress are on the west edge, the pass-through enters west and leaves east, and the ring pins are at the south-west corner. Power is M6 and M7 straps over the die, joined to each head's M5 straps, with M7 as the top's supply pins.
+
+The top's clock tree reaches each head's ``clk`` pin earlier than the spine registers by the head's own insertion delay, taken from its timing model, because both ends of every boundary path are next to the pins and a head register clocked late fails hold at FF.
+
+Budgets
+-------
+
+- Cells: 26,000 a head and 14,000 at the top as planned, corrected from the first synthesis (see runs/).
+- SLVT at most 28% of the cells. LVT is not limited.
+- Static IR drop: 3% a rail in all, 2% inside a head and 1% at the top. The SRAMs count 3.0 mW (256x128), 2.0 mW (256x64) and 1.2 mW (256x32), or 19.2 mW a head.
+- Head ports: 45% of the period is outside the head for setup at every port, and the head's constraints give a minimum delay for hold.
+- State loop at SS: SRAM clock to data 0.24 ns (0.218 ns typical, derated 10%), then about 0.8 ns for the channel wire and bank select into the read register. The write register drives four macros over at most 150 um with 0.05 ns setup.
+- Top ports: ingress 500 ps, egress 560 ps, pass-through 500 ps in and out, ring 5 ns, scan 3 ns in ``shift``.
+
+Throughput
+----------
+
+A token-layer takes 128 cycles, and back-to-back token-layers leave a gap of 0, so a round of all eight heads takes 128 cycles. Its ingress traffic is 8 TOKEN packets of 4 beats, 32 cycles. A tile keeps all 192 multipliers busy for 3 K_h cycles, while the next one loads in 2 K_h + 1 cycles. The testbench's sustained workload prints ``FIGURE token_layer_cycles`` (steady state, at most 128) and ``FIGURE conv_macs_per_cycle`` (steady state with K_h = 128, at least 192).
+
+ECO frame
+---------
+
+The changed revision forces the decayed term to zero in every lane of a start-of-segment token-layer: an AND on each lane's 17-bit decayed term at the adder input, beside the write register, with the flag delayed to that stage. It is made from the frozen base database by a script, with its RTL change as a patch in ``eco/``. Pins, SRAM placement, the clock tree and the power grid do not move, at most 300 cells are added or moved, and new flip-flops join an existing leaf of the write register's gate and the scan chain that passes by. Both revisions are signed off at both levels, and the ECO netlist is proved equal to the patched RTL.
