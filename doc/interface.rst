@@ -156,8 +156,8 @@ A header that waits holds back all later packets, so the order of work is the or
 
 Ordering rules for the user:
 
-- Every token-layer round uses all eight heads. Each head receives exactly one TOKEN per round, in any order of packets, and its rounds are processed in the order received.
-- A TILE always runs on all eight heads.
+- Every token-layer round uses all eight heads. Each head receives exactly one TOKEN per round, in any order of packets, and its rounds are processed in the order received. A TOKEN whose head mask is zero does no work.
+- A TILE always runs on all eight heads. A TILE, WEIGHT or TABLE packet may follow only complete rounds, in which every head has received its TOKEN. Otherwise the egress order is undefined and the reduction can wait forever.
 - Attention results leave the egress in the order of rounds, and within a round in head order 0, 4, 1, 5, 2, 6, 3, 7.
 
 Egress stream
@@ -238,7 +238,7 @@ Registers are in the core domain and are reset by the core reset.
      - ``REQUANT_ATT``
      - RW
      - 0x00000001
-     - ``[15:0]`` multiplier M, ``[20:16]`` shift s, for attention outputs
+     - ``[15:0]`` unsigned multiplier M, ``[20:16]`` shift s, for attention outputs
    * - 0x02
      - ``REQUANT_CONV``
      - RW
