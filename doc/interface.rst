@@ -276,7 +276,9 @@ While the core is in reset, ``in_tready`` and ``out_tvalid`` are low, and the ri
 
 A ring reset alone leaves the core running. An access in progress is abandoned by the ring side. The core completes its half of the handshake when it sees the request fall, and the ring side starts no new access until it sees the acknowledge low.
 
-Both resets may be asserted at any time, in any order, and together. After the release of ``rst_n`` the core takes ingress beats within four cycles of ``in_tready`` rising, and the first ring request is served normally.
+Both resets may be asserted at any time, in any order, and together.
+
+After the release of ``rst_n``, ``in_tready`` rises once the reset has left the last spine register, about 10 cycles later, so no command reaches a head that is still in reset. The ring side sees the core leave reset 2 to 3 ``ring_clk`` cycles after the core does. A request for stop 5 that arrives before then is passed on unchanged (rule 3), and the first request after that is served normally.
 
 Head partition ports
 --------------------
