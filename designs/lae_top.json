@@ -64,14 +64,14 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=stream +case=basic",
-      "+test=stream +case=sos",
-      "+test=stream +case=modes +in_gaps=30 +junk=20",
-      "+test=gaps",
-      "+test=backpressure",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=resets"
+      "+test=stream +case=basic +seed=1 +junk=10 +ring_load=30",
+      "+test=stream +case=sos +seed=2 +in_gaps=30",
+      "+test=stream +case=modes +seed=3 +in_gaps=20 +out_gaps=20 +junk=10",
+      "+test=gaps +seed=4",
+      "+test=backpressure +seed=5 +in_gaps=10",
+      "+test=core_reset +seed=6",
+      "+test=ring_reset +seed=7",
+      "+test=resets +seed=8"
     ]
   },
   "spec": "doc/spec.rst",

@@ -153,7 +153,7 @@ An even latency would put a read and a write on the same single-port macro, and 
 
 An RTL assertion in the sequencer checks in every cycle that no state macro is asked to read and write at once.
 
-The query products S' q of the eight lanes are summed and accumulated over the four groups of a row into o[i]. The shared row-scale multiplier in the result unit then forms y[i], one row every four cycles. Four rows make one result beat.
+The query products S' q of the eight lanes are summed and accumulated over the four groups of a row into o[i]. The shared row-scale multiplier in the result unit then forms y[i], one row every four cycles. Four rows make one result beat. The result buffer holds 16 beats, two token-layers. The reduction sends the heads' results in a fixed order, so the last head in that order still holds most of one token-layer's results when its next token-layer must start, and a buffer of one token-layer cost two cycles a round (130 against 128).
 
 Convolution
 ~~~~~~~~~~~

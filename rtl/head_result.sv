@@ -30,9 +30,10 @@ module head_result (
   output logic [1:0]            cmd_free
 );
 
-  localparam logic [3:0] ENTRIES   = 4'd10;
-  localparam logic [3:0] LAST_ENTRY = 4'd9;
-  localparam logic [3:0] BEATS     = 4'd8;      // result beats of a token-layer
+  // Two token-layers of results: the last head in the egress order still holds
+  // one token-layer when the next one must start.
+  localparam logic [4:0] ENTRIES        = 5'd16;
+  localparam logic [4:0] BEATS          = 5'd8;    // result beats of a token-layer
   localparam logic [2:0] LAST_PASS_BEAT = 3'd5;
 
   // LANE SUM
@@ -142,25 +143,25 @@ module head_result (
   // RESULT BUFFER
 
   logic [3:0]        write_word_select;
-  logic [9:0]        write_entry;
+  logic [15:0]       write_entry;
   logic              entry_written;
-  logic [9:0][127:0] buffer_entries;
+  logic [15:0][127:0] buffer_entries;
 
   assign entry_written = write_word_select[3];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       write_word_select <= 4'd0;
-      write_entry       <= 10'd1;
+      write_entry       <= 16'd1;
     end else begin
       write_word_select <= scale_complete ? 4'd1 << scale_word : 4'd0;
       if (entry_written) begin
-        write_entry <= {write_entry[8:0], write_entry[9]};
+        write_entry <= {write_entry[14:0], write_entry[15]};
       end
     end
   end
 
-  for (genvar e = 0; e < 10; e++) begin : gen_entry
+  for (genvar e = 0; e < 16; e++) begin : gen_entry
     for (genvar w = 0; w < 4; w++) begin : gen_word
       logic        word_clk;
       logic [31:0] stored;
@@ -192,7 +193,8 @@ module head_result (
   logic [3:0][31:0]      holding_data;
 
   // The sums wait in the accumulators while the previous pass still occupies
-  // the holding register, which can happen only after the last pass of a tile.
+  // the holding register. The pass rule keeps the next pass from starting until
+  // then, so the accumulators are not overwritten.
   assign copy         = pass_ready && !holding_full;
   assign copy_pending = pass_ready;
 
@@ -216,18 +218,18 @@ module head_result (
   // SERIALIZER
 
   logic       ready;
-  logic [3:0] buffer_count;
+  logic [4:0] buffer_count;
   logic [3:0] read_entry;
   logic [2:0] buffer_beat;
-  logic [3:0] buffer_ahead;     // buffered beats that precede the holding register
-  logic [3:0] token_credit;
+  logic [4:0] buffer_ahead;     // buffered beats that precede the holding register
+  logic [4:0] token_credit;
   logic [1:0] passes_pending;
   logic       send_buffer;
   logic       send_holding;
   logic       holding_done;
 
-  assign send_buffer  = ready && buffer_count != 4'd0 && (!holding_full || buffer_ahead != 4'd0);
-  assign send_holding = ready && holding_full && buffer_ahead == 4'd0;
+  assign send_buffer  = ready && buffer_count != 5'd0 && (!holding_full || buffer_ahead != 5'd0);
+  assign send_holding = ready && holding_full && buffer_ahead == 5'd0;
   assign holding_done = send_holding && holding_beat == LAST_PASS_BEAT;
 
   assign token_room = token_credit >= BEATS;
@@ -236,10 +238,10 @@ module head_result (
   always_ff @(posedge clk) begin
     if (reset) begin
       ready          <= 1'b0;
-      buffer_count   <= 4'd0;
+      buffer_count   <= 5'd0;
       read_entry     <= 4'd0;
       buffer_beat    <= 3'd0;
-      buffer_ahead   <= 4'd0;
+      buffer_ahead   <= 5'd0;
       token_credit   <= ENTRIES;
       passes_pending <= 2'd0;
       pass_ready     <= 1'b0;
@@ -247,18 +249,18 @@ module head_result (
       holding_beat   <= 3'd0;
     end else begin
       ready        <= res_ready;
-      buffer_count <= buffer_count + {3'd0, entry_written} - {3'd0, send_buffer};
-      token_credit <= token_credit - (token_start ? BEATS : 4'd0) + {3'd0, send_buffer};
+      buffer_count <= buffer_count + {4'd0, entry_written} - {4'd0, send_buffer};
+      token_credit <= token_credit - (token_start ? BEATS : 5'd0) + {4'd0, send_buffer};
 
       if (send_buffer) begin
-        read_entry  <= read_entry == LAST_ENTRY ? 4'd0 : read_entry + 4'd1;
+        read_entry  <= read_entry + 4'd1;
         buffer_beat <= buffer_beat + 3'd1;
       end
 
       if (copy) begin
-        buffer_ahead <= buffer_count - {3'd0, send_buffer};
-      end else if (send_buffer && buffer_ahead != 4'd0) begin
-        buffer_ahead <= buffer_ahead - 4'd1;
+        buffer_ahead <= buffer_count - {4'd0, send_buffer};
+      end else if (send_buffer && buffer_ahead != 5'd0) begin
+        buffer_ahead <= buffer_ahead - 5'd1;
       end
 
       passes_pending <= passes_pending + {1'b0, pass_start} - {1'b0, holding_done};
