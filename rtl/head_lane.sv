@@ -12,9 +12,9 @@ module head_lane (
   input  logic [7:0][7:0]      key_bytes,          // by vector set and column group
   input  logic                 activation_select,
   input  logic [1:0][7:0]      activation_bytes,
-  input  logic [7:0]           shared_value,
-  input  logic [7:0]           shared_decay,
-  input  logic [7:0]           shared_weight,
+  input  logic [7:0]           shared_value,       // v[i], or weight 3cg of the pass
+  input  logic [7:0]           shared_decay,       // d[i], or weight 3cg + 1
+  input  logic [7:0]           shared_weight,      // weight 3cg + 2
   input  logic [3:0]           value_shift,
   input  logic [2:0]           query_select,
   input  logic [7:0][7:0]      query_bytes,

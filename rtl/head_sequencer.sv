@@ -85,8 +85,8 @@ module head_sequencer #(
   logic       tile_memory;
   logic [6:0] tile_length;
 
-  logic [3:0] drain;
-  logic [1:0][2:0] read_gap;     // cycles since the last state read of each layer half
+  logic [3:0]      drain;
+  logic [1:0][2:0] read_gap;    // cycles since the last state read of each layer half
 
   // START CONDITIONS
 
@@ -106,6 +106,8 @@ module head_sequencer #(
   // a read of the new token-layer on a macro that is being written back.
   assign gap_ok = read_gap[job_layer[2]] != 3'd1 && read_gap[job_layer[2]] != 3'd3;
 
+  // After a tile, a token-layer also waits until the last pass's sums are in the
+  // holding register, so the result unit sends them ahead of its outputs.
   assign start_token = idle && job_ready && !job_tile && token_room && gap_ok && (!conv_mode || (drained && !copy_pending));
   assign start_tile  = idle && job_ready && job_tile && pass_room && (conv_mode || drained);
   assign start_pass  = tile_active && !pass_active && pass_room;
@@ -264,7 +266,7 @@ module head_sequencer #(
 
   assign state_enable = state_read | state_write;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!reset) begin
       assert (!(state_read[0] && state_write[0]));
       assert (!(state_read[1] && state_write[1]));
