@@ -16,6 +16,7 @@ cases:
 
 include tb/sim.mk
 include flow/flow.mk
+include flow/top.mk
 include signoff/signoff.mk
 
 # CONTINUOUS INTEGRATION
