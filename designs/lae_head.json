@@ -53,6 +53,7 @@
       "+test=stream +case=modes +seed=3 +in_gaps=20 +out_gaps=20 +junk=10",
       "+test=gaps +seed=4",
       "+test=backpressure +seed=5 +in_gaps=10",
+      "+test=stream +case=queues +seed=9 +fill=30 +out_gaps=20",
       "+test=core_reset +seed=6",
       "+test=ring_reset +seed=7",
       "+test=resets +seed=8"

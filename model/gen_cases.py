@@ -303,6 +303,30 @@ def backpressure():
     return stream, {}
 
 
+def queues():
+    stream = Stream(8)
+    stream.clear([6, 7])
+    stream.table(192, 64, real_decay(stream, 96, 128), any_scale(stream))
+    stream.weights(0, 16)
+
+    # tiles of one and two steps queued behind a token-layer
+    stream.broadcast(6)
+    stream.tile(1)
+    stream.round(7)
+    stream.tile(2)
+
+    # Each group opens with a table entry, which waits until every head is
+    # idle. The odd round count makes the set being filled differ from the
+    # third tile's memory in every other group.
+    for repeat in range(4):
+        stream.table(0, 1, lambda: 0)
+        for tile in range(4):
+            stream.tile(11)
+        for layer in (6, 7, 6):
+            stream.broadcast(layer)
+    return stream, {}
+
+
 CASES = [
     ("smoke", smoke, False),
     ("workload", workload, False),
@@ -312,6 +336,7 @@ CASES = [
     ("modes", modes, False),
     ("gaps", gaps, False),
     ("backpressure", backpressure, False),
+    ("queues", queues, False),
 ]
 
 

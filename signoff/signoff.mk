@@ -3,7 +3,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_LEVELS := lae_head lae_top
 
 # Checks that every landing must pass
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Databases judged before routing: the head as CI places it, the top as synthesized
 HEAD_EARLY_DB ?= build/lae_head/3_1_global_place.odb

@@ -22,6 +22,7 @@ module lae_tb;
   int    out_gap_percent = 0;
   int    junk_percent = 0;
   int    ring_load = 20;
+  int    fill_cycles = 0;
   int    sweep_step = 1;
   int    timeout_us = 100;
   int    max_errors = 20;
@@ -204,6 +205,7 @@ module lae_tb;
   int           egress_expected = 0;
   longint       tlast_cycles [$];
   longint       last_progress = 0;
+  longint       last_accept = 0;
   bit           hold_valid = 1'b0;
   logic [256:0] hold_beat = '0;
   int           out_mode = 0;        // 0 ready, 1 random, 2 long stalls
@@ -273,6 +275,11 @@ module lae_tb;
         ready_next = stall_low ? 1'b0 : $urandom_range(0, 1) == 1;
       end
     endcase
+
+    // With fill_cycles set, results leave only after the ingress has taken no
+    // beat for that many cycles, so the queues are full whenever they move.
+    if (fill_cycles > 0 && cycle - last_accept < longint'(fill_cycles))
+      ready_next = 1'b0;
     #(0.25 * clk_period);
     out_tready = ready_next;
   end
@@ -448,6 +455,7 @@ module lae_tb;
     end
     accepted = stamp;
     last_progress = stamp;
+    last_accept = stamp;
     if (first_accept < 0)
       first_accept = stamp;
     in_tvalid = 1'b0;
@@ -946,6 +954,7 @@ module lae_tb;
     void'($value$plusargs("out_gaps=%d", out_gap_percent));
     void'($value$plusargs("junk=%d", junk_percent));
     void'($value$plusargs("ring_load=%d", ring_load));
+    void'($value$plusargs("fill=%d", fill_cycles));
     void'($value$plusargs("sweep_step=%d", sweep_step));
     void'($value$plusargs("timeout_us=%d", timeout_us));
     void'($value$plusargs("max_errors=%d", max_errors));
