@@ -12,8 +12,9 @@ HEAD_SHIFT_SDC := flow/constraints/lae_head.shift.sdc
 # it comes from the command line. DFFHQx4 has no scan twin.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# The placer packs cells up to this density.
-HEAD_PLACE_DENSITY := 0.60
+# The placer packs cells up to this density. Once the macros, the gaps and
+# the channels' upper parts are taken out, the cells need at least 0.61.
+HEAD_PLACE_DENSITY := 0.70
 
 HEAD_RTL = $(filter-out rtl/lae_top.sv rtl/top_%.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_RTL = $(sort $(wildcard rtl/*.sv))
