@@ -17,6 +17,7 @@ cases:
 include tb/sim.mk
 include flow/flow.mk
 include flow/top.mk
+-include flow/backend.mk
 include signoff/signoff.mk
 
 # CONTINUOUS INTEGRATION

@@ -47,7 +47,8 @@ $(HEAD_BUILD)/synth.stamp: flow-stamps
 	$(call content_stamp,$(HEAD_RTL) flow/synth/lae_head/config.mk scripts/slvt_share.tcl,$(SYNTH_DONT_USE))
 
 $(TOP_SYNTH_BUILD)/synth.stamp: flow-stamps
-	$(call content_stamp,$(TOP_RTL) flow/synth/lae_top/config.mk scripts/slvt_share.tcl,$(SYNTH_DONT_USE))
+	$(call content_stamp,$(TOP_RTL) flow/synth/lae_top/config.mk scripts/slvt_share.tcl \
+		flow/scripts/strip_block_parameters.tcl,$(SYNTH_DONT_USE))
 
 $(HEAD_BUILD)/floorplan.stamp: flow-stamps $(HEAD_BUILD)/1_synth.v
 	$(call content_stamp,$(HEAD_BUILD)/1_synth.v $(HEAD_SDC) flow/scripts/libraries.tcl \
@@ -92,6 +93,7 @@ $(HEAD_BUILD)/1_synth.v: $(HEAD_BUILD)/synth.stamp
 
 $(TOP_SYNTH_BUILD)/1_synth.v: $(TOP_SYNTH_BUILD)/synth.stamp
 	$(call orfs_synth,$(TOP_SYNTH_BUILD),lae_top)
+	tclsh flow/scripts/strip_block_parameters.tcl $@ lae_head
 
 # HEAD STAGES
 # Each stage writes its database under a temporary name and renames it when
