@@ -305,11 +305,11 @@ Floorplan
 Head
 ~~~~
 
-The outline is a rectangle of 3:2 at 52% utilization, (macro area + cell area) / 0.52. With about 0.13 um2 a cell and 26,000 cells the first estimate is (8,076 + 3,380) / 0.52 = 22,031 um2, or 182 x 121.5 um. The outline is set again from the first placement's cell area, and snaps to two row heights (0.54 um) in y and the M5 pitch in x so the mirrored copies sit on track.
+The outline is a rectangle of 3:2 at 52% utilization, (macro area + cell area) / 0.52. With about 0.13 um2 a cell and 26,000 cells the first estimate was (8,076 + 3,380) / 0.52 = 22,031 um2, or 182 x 121.5 um. The first synthesis gave twice the cells (run record *First synthesis of both levels*), and the first placement's cell area of 7,470 um2 sets the outline at (8,076 + 7,470) / 0.52 = 29,900 um2, which snaps to two row heights (0.54 um) in y and the M5 pitch in x, so the mirrored copies sit on track: 212.256 x 141.480 um.
 
 - The pins are on the south edge, toward the spine, on M5 and M3, grouped by interface in the order command, result, scan from west to east.
 - The macros are in one band along the north edge, 84 um high and flush with the core edge, pins facing the channels. From west to east: ``u_state_e0`` (MY) and ``u_state_o0`` (R0) facing channel A, ``u_act0`` over ``u_act1`` (MY) and ``u_weight`` over ``u_decay`` (R0) facing channel B, ``u_state_e1`` (MY) and ``u_state_o1`` (R0) facing channel C. Each channel is 22 um wide, since it takes two pin edges of about 270 pins.
-- The lanes, sequencer and ports fill the band of about 37 um between the macros and the south edge. Soft blockages keep cells out of the upper part of each channel, which is for wires.
+- The lanes, sequencer and ports fill the band of about 57 um between the macros and the south edge. Soft blockages keep cells out of the upper part of each channel, which is for wires.
 - Routing is M1 to M5. M5 crosses the macros vertically.
 - Power: M1 and M2 rails, M5 straps over the whole head, and the macros' supply pins reached from M5. The M5 straps are the head's supply pins.
 
@@ -323,7 +323,7 @@ The top's clock tree reaches each head's ``clk`` pin earlier than the spine regi
 Budgets
 -------
 
-- Cells: 26,000 a head and 14,000 at the top as planned, corrected from the first synthesis (see runs/).
+- Cells: planned at 26,000 a head and 14,000 at the top. The first synthesis gave 54,602 and 40,561, which are the planned sizes from then on. Most of a head is its 24 multipliers with their rounding and pipeline, and most of the top's excess is the requantizer's four 32 x 16 multipliers.
 - SLVT at most 28% of the cells. LVT is not limited.
 - Static IR drop: 3% a rail in all, 2% inside a head and 1% at the top. The SRAMs count 3.0 mW (256x128), 2.0 mW (256x64) and 1.2 mW (256x32), or 19.2 mW a head.
 - Head ports: 45% of the period is outside the head for setup at every port, and the head's constraints give a minimum delay for hold.
