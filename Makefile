@@ -16,9 +16,10 @@ cases:
 
 include tb/sim.mk
 include flow/flow.mk
-include flow/top.mk
+-include flow/top.mk
 -include flow/backend.mk
 include signoff/signoff.mk
+-include scripts/scripts.mk
 
 # CONTINUOUS INTEGRATION
 ci: model sim ci-signoff ci-place-head early check-targets
