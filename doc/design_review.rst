@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, on the requirements and the plan alone, by readers who had no part in it. Each finding below gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R15 come from the first round and S1 to S6 from the second. Test names are runs of the top-level testbench (``+test=NAME``) and cases of the reference model (``tests/cases/NAME``).
+The plan was reviewed twice before design work, on the requirements and the plan alone, by readers who had no part in it. Each finding below gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R15 come from the first round and S1 to S6 from the second. Runs are those of the top-level testbench (``+test=NAME``), and cases are the reference model's vector sets, which run ``stream`` plays.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +16,7 @@ The plan was reviewed twice before design work, on the requirements and the plan
      - An update S[i][j] += k[i] v[j] with o[i] = sum_j S[i][j] q[j] matches the query against the values. One token with k = 64 e0, v = 64 e1, q = 64 e0 and zero decay gives o = 0, where (q.k) v is non-zero at index 1.
      - serious
      - S[i][j] = sat(decay(d[i], S[i][j]) + (v[i] k[j]) >> shift). Lanes share d[i] and v[i], lane p has k[j] and q[j].
-     - Model test of the R1 token, case ``basic`` in run ``basic``, and the workload against the model.
+     - Model test of the R1 token, case ``basic``, and the workload against the model.
    * - R2
      - A token-layer that starts one cycle after the previous one in the same layer half reads ``u_state_e0`` in the cycle in which the previous one writes group 124 there. A one-cycle stall inside a token-layer does the same.
      - serious
@@ -91,7 +91,7 @@ The plan was reviewed twice before design work, on the requirements and the plan
      - Attention on all heads at full sender rate: one round needs 32 to 48 ingress beats against 128 cycles of compute, so a third set of vectors arrives while both vector sets are in use and overwrites live data. Weights can likewise overwrite those that a tile still reads.
      - serious
      - Each head returns ``cmd_free`` pulses as vector sets and activation memories are released. The ingress counts them and holds a header until its heads have room. WEIGHT and TABLE wait until every head is idle.
-     - Runs ``workload`` and ``modes`` (the sender never paces itself).
+     - Run ``workload`` and cases ``modes`` and ``queues`` (the sender never paces itself, and ``queues`` fills every job queue while the egress is held).
    * - S2
      - A tile beat of four 64-bit words for one head needs four cycles of the head's 64-bit activation port, so loading eight heads takes 1,024 cycles against 384 of compute, 72 MACs a cycle.
      - serious
@@ -116,4 +116,4 @@ The plan was reviewed twice before design work, on the requirements and the plan
      - A ring request accepted in the window before the ring side sees a core reset is taken off the ring and never answered, so the requester waits forever.
      - serious
      - The stop keeps the request until its access completes, and if a core reset cuts it, passes the original request on unchanged in the first empty slot, as for requests during reset.
-     - Run ``both_resets`` (core reset in each cycle of a ring access) and run ``core_reset``.
+     - Run ``resets`` (core reset in each cycle of a ring access) and run ``core_reset``.
