@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, on the requirements and the plan alone, by readers who had no part in it. Each finding below gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R15 come from the first round and S1 to S6 from the second. Runs are those of the top-level testbench (``+test=NAME``), and cases are the reference model's vector sets, which run ``stream`` plays.
+The plan was reviewed twice before design work, on the requirements and the plan alone, by readers who had no part in it. Each finding below gives the failing case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Rows R1 to R15 come from the first round and S1 to S6 from the second. Rows T1 to T8 come from a third round on the specification as changed by the first two, read by a reviewer who saw only the requirements, the specification and the interface. Runs are those of the top-level testbench (``+test=NAME``), and cases are the reference model's vector sets, which run ``stream`` plays.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +117,43 @@ The plan was reviewed twice before design work, on the requirements and the plan
      - serious
      - The stop keeps the request until its access completes, and if a core reset cuts it, passes the original request on unchanged in the first empty slot, as for requests during reset.
      - Run ``resets`` (core reset in each cycle of a ring access) and run ``core_reset``.
+   * - T1
+     - Head 7 receives its TOKENs for rounds 0 to 4 before any other head gets round 0. Its rounds 0 and 1 fill its result buffer with beats that cannot leave before head 3's round 0, rounds 2 and 3 wait for room, and round 4's header waits for a vector set forever, with every other head's round 0 behind it.
+     - serious
+     - Ordering rule: a TOKEN of round R + 2 only after all eight TOKENs of round R (interface, Flow control at the ingress).
+     - The model's generator refuses run-ahead, so every case keeps the rule. The deadlock itself is not run.
+   * - T2
+     - A TABLE admitted when every vector set is free reaches ``u_decay`` while the last token-layer is still forming y[31] from r[31].
+     - minor
+     - Every job reads the decay and weight memories for the last time before it frees its resources, and r travels with the row. The head-level rule is stated against the free pulses.
+     - Case ``queues`` (table writes that wait for idle heads between tiles and rounds).
+   * - T3
+     - The full convolution rate at K_h = 11 also depends on the skew between heads and the reduction's buffers, which the specification did not give.
+     - minor
+     - The specification claims full rate only where it is measured, K_h = 128, and says that below about 16 it is not established.
+     - Run ``workload`` (K_h = 128). Open for small K_h.
+   * - T4
+     - The cost given for a one-token-layer result buffer (130 cycles) does not follow from the pipeline, which gives about 136.
+     - minor
+     - The figure is for the ten-beat buffer that was run, and names its run record.
+     - Run ``workload``.
+   * - T5
+     - A ring reset that takes effect just after the stop accepts a write leaves it open whether the write was done and whether a response comes.
+     - minor
+     - Stated: the access or pending response is dropped without a response, and the write may or may not have been done.
+     - Run ``ring_reset`` (reset in mid-access).
+   * - T6
+     - An acknowledge and the core's reset can reach the ring side in the same ring cycle, and the interface did not say which rule applies.
+     - minor
+     - The acknowledge wins: an access acknowledged no later than the reset gets its response. The core's read-data register has no reset.
+     - Run ``resets`` (core reset swept over every cycle of an access).
+   * - T7
+     - If the ring reset cleared the ring-side copy of the core's reset to "out of reset", a request right after a ring reset could be accepted while the core is in reset.
+     - minor
+     - The synchronizer has no reset.
+     - Run ``resets`` (both resets together).
+   * - T8
+     - A core reset in the middle of a TABLE leaves the words already written, which "the packet is lost" hides.
+     - minor
+     - Stated in the interface's reset section.
+     - Every case rewrites the memories before it reads them.

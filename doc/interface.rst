@@ -157,6 +157,7 @@ A header that waits holds back all later packets, so the order of work is the or
 Ordering rules for the user:
 
 - Every token-layer round uses all eight heads. Each head receives exactly one TOKEN per round, in any order of packets, and its rounds are processed in the order received. A TOKEN whose head mask is zero does no work.
+- A TOKEN of round R + 2 may be sent only after all eight TOKENs of round R. A head that runs further ahead fills its result buffer with results that cannot leave before the other heads' results of the same round, and the ingress then waits forever for its vector set.
 - A TILE always runs on all eight heads. A TILE, WEIGHT or TABLE packet may follow only complete rounds, in which every head has received its TOKEN. Otherwise the egress order is undefined and the reduction can wait forever.
 - Attention results leave the egress in the order of rounds, and within a round in head order 0, 4, 1, 5, 2, 6, 3, 7.
 
@@ -210,7 +211,7 @@ Every ring cycle the stop copies ``ring_in_valid`` and ``ring_in_data`` to its o
 1. A request (type 0 or 1) for stop 5 is accepted when the stop is idle and the core is out of reset as seen by the ring domain. The stop then sends an empty slot (``ring_out_valid`` low) in its place.
 2. When the access has completed, the response is sent in the first empty input slot: destination is the request's source, source is 5, type is 2 or 3, address as requested, data as above.
 3. A request for stop 5 that arrives while the stop is busy, or while the core is in reset, is passed on unchanged.
-4. If the core enters reset while an accepted request is in progress, the access is abandoned and the original request is passed on unchanged in the first empty input slot, as in rule 3. A write may or may not have been done in that case, and the register file is reset anyway.
+4. If the core enters reset while an accepted request is in progress, the access is abandoned and the original request is passed on unchanged in the first empty input slot, as in rule 3. A write may or may not have been done in that case, and the register file is reset anyway. An access whose acknowledge reaches the ring side no later than the core's reset gets its normal response (rule 2).
 
 A packet of type 2 or 3 is always passed on. Packets are never reordered except by rules 1, 2 and 4. During a ring reset every packet is passed on unchanged.
 
@@ -272,9 +273,9 @@ Resets
 
 The pass-through has no reset.
 
-While the core is in reset, ``in_tready`` and ``out_tvalid`` are low, and the ring stop passes on every packet for stop 5 (rule 3). A packet that was partly accepted on the ingress when the reset arrived is lost, and so are all results in flight. After the release, the first ingress beat is taken as a header. The SRAM contents survive a core reset, so the state of any layer that was being updated is unknown afterwards.
+While the core is in reset, ``in_tready`` and ``out_tvalid`` are low, and the ring stop passes on every packet for stop 5 (rule 3). A packet that was partly accepted on the ingress when the reset arrived is lost, and so are all results in flight. Memory words that a WEIGHT, TABLE or TILE packet had already written stay written, and the rest keep their old contents. After the release, the first ingress beat is taken as a header. The SRAM contents survive a core reset, so the state of any layer that was being updated is unknown afterwards.
 
-A ring reset alone leaves the core running. An access in progress is abandoned by the ring side. The core completes its half of the handshake when it sees the request fall, and the ring side starts no new access until it sees the acknowledge low.
+A ring reset alone leaves the core running. An access in progress, or a response not yet sent, is dropped without a response when the ring reset takes effect, and an accepted write may or may not have been done. The core completes its half of the handshake when it sees the request fall, and the ring side starts no new access until it sees the acknowledge low.
 
 Both resets may be asserted at any time, in any order, and together.
 
@@ -351,7 +352,7 @@ A beat is taken when ``cmd_valid`` and ``cmd_sel`` are both 1.
 
 Jobs (token-layers and tiles) run in the order they were queued. At most two token-layers and two tiles are queued or running. A vector set is freed (``cmd_free[0]``) when its token-layer has read its last vector element, and an activation memory (``cmd_free[1]``) when its tile has read its last word.
 
-The top keeps to these rules, so at the head level the following are never seen, and their outcome is undefined: a third queued token-layer or tile, an ACT to a memory whose tile is queued or running, and a WEIGHT or TABLE while a job is queued or running.
+Every job makes its last read of the decay memory and of the weight memory before it frees its vector set or activation memory: the row scale is read with the decay and travels with the row. The top keeps to these rules, so at the head level the following are never seen, and their outcome is undefined: a third queued token-layer or tile, an ACT to a memory whose tile is queued or running, and a WEIGHT or TABLE before every queued job has freed its vector set or activation memory.
 
 Results
 ~~~~~~~

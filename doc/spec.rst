@@ -63,7 +63,7 @@ Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
 
 - Ring to core: the ring side holds address, write flag and write data stable and raises a request. The core synchronizes the request in two stages, performs the access and raises an acknowledge with the read data held. The ring side synchronizes the acknowledge, takes the read data, and drops the request. The core drops the acknowledge when it sees the request low. Data are qualified by the synchronized request or acknowledge.
-- Core reset into the ring domain: the core's synchronized reset passes through a two-stage synchronizer clocked by ``ring_clk``.
+- Core reset into the ring domain: the core's synchronized reset passes through a two-stage synchronizer clocked by ``ring_clk``. The synchronizer has no reset, so a ring reset never shows the core as out of reset while it is not.
 - ``rst_n`` and ``ring_rst_n``: each passes through a two-stage synchronizer of its own domain, both at assertion and at release.
 - The pass-through bus has no crossing. Its data and its valid bit stay in ``pt_clk``.
 
@@ -153,7 +153,7 @@ An even latency would put a read and a write on the same single-port macro, and 
 
 An RTL assertion in the sequencer checks in every cycle that no state macro is asked to read and write at once.
 
-The query products S' q of the eight lanes are summed and accumulated over the four groups of a row into o[i]. The shared row-scale multiplier in the result unit then forms y[i], one row every four cycles. Four rows make one result beat. The result buffer holds 16 beats, two token-layers. The reduction sends the heads' results in a fixed order, so the last head in that order still holds most of one token-layer's results when its next token-layer must start, and a buffer of one token-layer cost two cycles a round (130 against 128).
+The query products S' q of the eight lanes are summed and accumulated over the four groups of a row into o[i]. The shared row-scale multiplier in the result unit then forms y[i], one row every four cycles. Four rows make one result beat. The result buffer holds 16 beats, two token-layers. The reduction sends the heads' results in a fixed order, so the last head in that order still holds most of one token-layer's results when its next token-layer must start, and a buffer of ten beats cost two cycles a round (130 against 128, run record *Round rate of the sustained workload*).
 
 Convolution
 ~~~~~~~~~~~
@@ -172,7 +172,7 @@ Loop order: a tile runs three passes, one a column group cg = 0, 1, 2 (columns 3
 
 A pass's 24 partials are copied to a holding register when the pass ends, and leave the head in 6 result beats in the order 3p + m. A pass starts only when the results of every earlier pass but the one just before have left the head. The holding register is then free when the pass ends, whatever ``res_ready`` did.
 
-Full rate needs K_h of at least 11: the partials of the pass before reach the holding register 5 cycles after that pass's last read and need 6 cycles on the result bus. Smaller tiles are computed correctly at a lower rate.
+A head keeps full rate with K_h of at least 11: the partials of the pass before reach the holding register 5 cycles after that pass's last read and need 6 cycles on the result bus. Smaller tiles are computed correctly at a lower rate. Across the engine the heads start a tile up to 4 cycles apart and the reduction joins them through buffers of three beats a head, so the engine's full rate is established only for K_h = 128, where it is measured, and for K_h below about 16 it has not been measured.
 
 The weights of the nine columns stay in ``u_weight`` for as many tiles as the user wants and are loaded only while the heads are idle. One TILE packet carries one word for each head in every two beats (see *Interface of kakinada-lae*), so loading the next tile takes 2 K_h + 1 ingress beats against 3 K_h cycles of compute, and the memory swap costs no cycle.
 
