@@ -24,34 +24,43 @@ module top_requant (
 
   // STALL
   logic input_valid;
+  logic partial_valid;
   logic product_valid;
   logic input_free;
+  logic partial_free;
   logic product_free;
   logic out_free;
   logic input_load;
+  logic partial_load;
   logic product_load;
   logic out_load;
 
   assign out_free     = !out_valid || out_ready;
   assign product_free = !product_valid || out_free;
-  assign input_free   = !input_valid || product_free;
+  assign partial_free = !partial_valid || product_free;
+  assign input_free   = !input_valid || partial_free;
   assign in_ready     = input_free;
 
   assign input_load   = in_valid && input_free;
-  assign product_load = input_valid && product_free;
+  assign partial_load = input_valid && partial_free;
+  assign product_load = partial_valid && product_free;
   assign out_load     = product_valid && out_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_valid   <= 1'b0;
+      partial_valid <= 1'b0;
       product_valid <= 1'b0;
       out_valid     <= 1'b0;
     end else begin
       if (input_free) begin
         input_valid <= in_valid;
       end
+      if (partial_free) begin
+        partial_valid <= input_valid;
+      end
       if (product_free) begin
-        product_valid <= input_valid;
+        product_valid <= partial_valid;
       end
       if (out_free) begin
         out_valid <= product_valid;
@@ -64,7 +73,7 @@ module top_requant (
   logic                   input_last;
   logic                   input_kind;
   logic [3:0][31:0]       input_data;
-  logic signed [16:0]     multiplier;
+  logic [15:0]            multiplier;
   logic [4:0]             shift;
 
   lae_clock_gate u_input_gate (
@@ -78,8 +87,27 @@ module top_requant (
     input_last <= in_last;
     input_kind <= in_kind;
     input_data <= in_data;
-    multiplier <= {1'b0, in_kind ? conv_multiplier : att_multiplier};
+    multiplier <= in_kind ? conv_multiplier : att_multiplier;
     shift      <= in_kind ? conv_shift : att_shift;
+  end
+
+  // PARTIAL PRODUCT STAGE
+  logic       partial_clk;
+  logic       partial_last;
+  logic       partial_kind;
+  logic [4:0] partial_shift;
+
+  lae_clock_gate u_partial_gate (
+    .clk       (clk),
+    .enable    (partial_load),
+    .scan_en   (scan_en),
+    .gated_clk (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
+    partial_last  <= input_last;
+    partial_kind  <= input_kind;
+    partial_shift <= shift;
   end
 
   // PRODUCT STAGE
@@ -96,18 +124,21 @@ module top_requant (
   );
 
   always_ff @(posedge product_clk) begin
-    product_last  <= input_last;
-    product_kind  <= input_kind;
-    product_shift <= shift;
+    product_last  <= partial_last;
+    product_kind  <= partial_kind;
+    product_shift <= partial_shift;
   end
 
   // LANES
-  // Adding 2^(s-1) before the shift equals adding bit s-1 of the product
-  // after it, which keeps the rounding out of the multiplier.
+  // The multiplier is split into bytes so that each stage holds one 32 x 9
+  // product or one add. Adding 2^(s-1) before the shift equals adding bit s-1
+  // of the product after it, which keeps the rounding out of the multiplier.
   logic [31:0] saturated;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic signed [31:0] value;
+    logic signed [40:0] low_part;
+    logic signed [40:0] high_part;
     logic signed [47:0] product;
     logic signed [47:0] shifted;
     logic               round_up;
@@ -116,8 +147,13 @@ module top_requant (
 
     assign value = input_data[lane];
 
+    always_ff @(posedge partial_clk) begin
+      low_part  <= 41'(value) * 41'(signed'({1'b0, multiplier[7:0]}));
+      high_part <= 41'(value) * 41'(signed'({1'b0, multiplier[15:8]}));
+    end
+
     always_ff @(posedge product_clk) begin
-      product <= value * multiplier;
+      product <= (48'(high_part) <<< 8) + 48'(low_part);
     end
 
     assign shifted  = product >>> product_shift;
