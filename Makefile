@@ -22,7 +22,12 @@ include signoff/signoff.mk
 -include scripts/scripts.mk
 
 # CONTINUOUS INTEGRATION
-ci: model sim ci-signoff ci-place-head early check-targets
+# The two sign-off levels and the head's placement are independent and run
+# side by side, 4 + 4 + 8 threads.
+ci:
+	$(MAKE) model sim
+	$(MAKE) -j 3 ci-signoff-lae_head ci-signoff-lae_top ci-place-head
+	$(MAKE) early check-targets
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,61 @@
+# PROJECT CHECKS
+# What the sign-off command does not judge: the scan chains, unknown control
+# outputs after reset, and timing across the hierarchy.
+SIGNOFF_FULL := $(BUILD)/signoff_full
+SIGNOFF_FULL_JOBS ?= 8
+SCRIPT_THREADS ?= 4
+HEAD_FINAL_NETLIST := $(SIGNOFF_FULL)/lae_head/layout/final.v
+TOP_FINAL_NETLIST := $(SIGNOFF_FULL)/lae_top/layout/final.v
+
+# The final netlist once the flow or a full run has written it, else the
+# placed one. The script prints which it read.
+SCAN_HEAD_NETLIST ?= $(firstword $(wildcard $(HEAD_FINAL_NETLIST) $(HEAD_BUILD)/6_final.v) $(HEAD_BUILD)/3_place.v)
+SCAN_TOP_NETLISTS ?= $(TOP_FINAL_NETLIST) $(HEAD_FINAL_NETLIST)
+HEAD_SCAN_ORDER := $(HEAD_BUILD)/scan_chains.txt
+TOP_SCAN_ORDER := $(TOP_BUILD)/scan_chains.txt
+
+FLAT_MODES := func shift
+
+.PHONY: scan-shift-head scan-shift-top four-state flat-timing signoff
+
+# SCAN SHIFT
+scan-shift-head:
+	tclsh scripts/scan_shift.tcl -level lae_head $(foreach netlist,$(SCAN_HEAD_NETLIST),-netlist $(netlist)) \
+		-chains $(HEAD_SCAN_ORDER) -out $(BUILD)/scan_shift/lae_head -threads $(SCRIPT_THREADS)
+
+# Top chains 0 to 7 pass through chain k of every head.
+scan-shift-top:
+	tclsh scripts/scan_shift.tcl -level lae_top $(foreach netlist,$(SCAN_TOP_NETLISTS),-netlist $(netlist)) \
+		-chains $(TOP_SCAN_ORDER) -block $(HEAD_SCAN_ORDER) 8 \
+		-out $(BUILD)/scan_shift/lae_top -threads $(SCRIPT_THREADS)
+
+# FOUR-STATE RESET
+four-state:
+	tclsh scripts/four_state.tcl -out $(BUILD)/four_state $(TOP_RTL) $(sort $(wildcard tb/models/*.v))
+
+# FLAT TIMING
+# One session a mode, since an SDC cannot be taken back.
+flat-timing:
+	@status=0; for mode in $(FLAT_MODES); do \
+		FLAT_MODE=$$mode FLAT_HEAD_DIR=$(SIGNOFF_FULL)/lae_head FLAT_TOP_DIR=$(SIGNOFF_FULL)/lae_top \
+		FLAT_REPORT_DIR=$(BUILD)/flat_timing/$$mode \
+			sta -no_init -no_splash -threads $(SCRIPT_THREADS) -exit scripts/flat_timing.tcl \
+			> $(BUILD)/flat_timing.$$mode.log 2>&1 || status=1; \
+		grep -E '^(flat_timing|setup|hold|FLAT TIMING)' $(BUILD)/flat_timing.$$mode.log \
+			|| tail -20 $(BUILD)/flat_timing.$$mode.log; \
+	done; exit $$status
+
+# SIGN-OFF
+# Every level whole, the head first since the top's run reads the head's,
+# then the project's own checks on the same layouts. All of them run, and the
+# target fails if any failed.
+signoff: final-head views-head final-top
+	@status=0; \
+	for level in lae_head lae_top; do \
+		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_FULL)/$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory scan-shift-head SCAN_HEAD_NETLIST=$(HEAD_FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory scan-shift-top || status=1; \
+	$(MAKE) --no-print-directory four-state || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	exit $$status
