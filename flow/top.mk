@@ -11,14 +11,37 @@ HEAD_ABSTRACT := $(BUILD)/lae_head/lae_head.lef
 HEAD_PLACEHOLDER := $(TOP_BUILD)/lae_head.placeholder.lef
 TOP_HEAD_LEF ?= $(if $(wildcard $(HEAD_ABSTRACT)),$(HEAD_ABSTRACT),$(HEAD_PLACEHOLDER))
 
+# The head's timing views come with its abstract. The placeholder has none.
+HEAD_VIEW_SLOW := $(BUILD)/lae_head/lae_head_slow.lib
+HEAD_VIEW_FAST := $(BUILD)/lae_head/lae_head_fast.lib
+TOP_HEAD_LIBS ?= $(if $(wildcard $(HEAD_ABSTRACT)),$(HEAD_VIEW_SLOW) $(HEAD_VIEW_FAST))
+TOP_HEAD_LIB_SLOW = $(word 1,$(TOP_HEAD_LIBS))
+TOP_HEAD_LIB_FAST = $(word 2,$(TOP_HEAD_LIBS))
+
 TOP_ENV = FLOW_SCRIPTS=flow/scripts PLATFORM_DIR=$(FLOW_PLATFORM) SDC_FILE=$(TOP_SDC) \
 	THREADS=$(TOP_THREADS) TOP_BUILD=$(TOP_BUILD)
 
-.PHONY: floorplan-top place-top congestion-top
+# The platform's cell GDS and the head's own. The placeholder has no layout,
+# so the heads stay empty in a GDS made with it. The SRAMs have none either,
+# and are empty inside the head's own.
+HEAD_GDS := $(BUILD)/lae_head/6_final.gds
+TOP_KLAYOUT_TECH := $(FLOW_PLATFORM)/KLayout/asap7.lyt
+TOP_GDS_LIBRARIES = $(foreach vt,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	$(if $(TOP_HEAD_LIBS),$(HEAD_GDS))
+TOP_GDS_EMPTY = $(if $(TOP_HEAD_LIBS),fakeram.*,lae_head)
+TOP_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_HEAD_LEF)
+
+.PHONY: floorplan-top place-top congestion-top cts-top route-top final-top
 
 floorplan-top: $(TOP_BUILD)/2_floorplan.odb
 place-top: $(TOP_BUILD)/3_place.odb
 congestion-top: $(TOP_BUILD)/3_congestion.log
+cts-top: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/reports/4_cts/timing.txt
+route-top: $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/reports/5_1_grt/timing.txt
+final-top: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/reports/6_final/timing.txt
+
+.SECONDARY: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef
 
 $(HEAD_PLACEHOLDER): flow/scripts/top_placeholder_head.tcl
 	@mkdir -p $(@D)
@@ -30,8 +53,13 @@ $(TOP_BUILD)/floorplan.stamp: flow-stamps $(TOP_NETLIST) $(TOP_HEAD_LEF)
 		flow/scripts/top_floorplan.tcl flow/scripts/top_pdn.tcl flow/scripts/top_pins.tcl \
 		flow/scripts/top_guides.tcl flow/scripts/top_tracks.tcl flow/scripts/top_picture.tcl,$(TOP_HEAD_LEF))
 
-$(TOP_BUILD)/place.stamp: flow-stamps $(TOP_BUILD)/2_floorplan.odb
+$(TOP_BUILD)/global_place.stamp: flow-stamps $(TOP_BUILD)/2_floorplan.odb
 	$(call content_stamp,$(TOP_BUILD)/2_floorplan.odb $(TOP_SDC) flow/scripts/libraries.tcl \
+		flow/scripts/scan.tcl flow/scripts/top_scan.tcl flow/scripts/top_global_place.tcl,)
+
+$(TOP_BUILD)/place.stamp: flow-stamps $(TOP_BUILD)/3_1_global_place.odb
+	$(call content_stamp,$(TOP_BUILD)/3_1_global_place.odb $(TOP_SDC) $(TOP_HEAD_LIB_SLOW) \
+		flow/scripts/libraries.tcl flow/scripts/top_vt.tcl scripts/slvt_share.tcl \
 		flow/scripts/top_place.tcl flow/scripts/top_picture.tcl,)
 
 $(TOP_BUILD)/congestion.stamp: flow-stamps $(TOP_BUILD)/3_place.odb
@@ -56,13 +84,27 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/floorplan.stamp
 	grep -E '^(outline|region|spine)' $(TOP_BUILD)/logs/2_floorplan.log
 	mv $@.tmp $@
 
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/place.stamp
+$(TOP_BUILD)/3_1_global_place.odb: $(TOP_BUILD)/global_place.stamp
 	@mkdir -p $(TOP_BUILD)/logs
-	$(TOP_ENV) INPUT_DB=$(TOP_BUILD)/2_floorplan.odb OUTPUT_DB=$@.tmp \
+	$(TOP_ENV) INPUT_DB=$(TOP_BUILD)/2_floorplan.odb SCAN_ORDER=$(TOP_BUILD)/scan_chains.txt OUTPUT_DB=$@.tmp \
+		$(TOP_OPENROAD) flow/scripts/top_global_place.tcl > $(TOP_BUILD)/logs/3_1_global_place.log 2>&1 \
+		|| { tail -30 $(TOP_BUILD)/logs/3_1_global_place.log; exit 1; }
+	grep -E '^(scan:|cells outside)' $(TOP_BUILD)/logs/3_1_global_place.log
+	mv $@.tmp $@
+
+$(TOP_BUILD)/scan_chains.txt: $(TOP_BUILD)/3_1_global_place.odb
+
+# The SLVT budget is held on the placed netlist.
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/place.stamp
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	$(TOP_ENV) INPUT_DB=$(TOP_BUILD)/3_1_global_place.odb HEAD_LIB=$(TOP_HEAD_LIB_SLOW) \
+		OUTPUT_DB=$@.tmp OUTPUT_NETLIST=$(TOP_BUILD)/3_place.v \
 		$(TOP_OPENROAD) flow/scripts/top_place.tcl > $(TOP_BUILD)/logs/3_place.log 2>&1 \
 		|| { tail -30 $(TOP_BUILD)/logs/3_place.log; exit 1; }
 	$(call top_picture,$@.tmp,$(TOP_BUILD)/3_place.png)
-	grep -E '^cells outside|^worst slack|^tns' $(TOP_BUILD)/logs/3_place.log
+	grep -E '^(vt |worst slack|tns)' $(TOP_BUILD)/logs/3_place.log
+	tclsh scripts/slvt_share.tcl $(TOP_BUILD)/3_place.v > $(TOP_BUILD)/reports/place_slvt.txt; \
+		status=$$?; cat $(TOP_BUILD)/reports/place_slvt.txt; exit $$status
 	mv $@.tmp $@
 
 # The global route is an estimate and writes no database.
@@ -72,3 +114,103 @@ $(TOP_BUILD)/3_congestion.log: $(TOP_BUILD)/congestion.stamp
 		|| { tail -30 $@.tmp; exit 1; }
 	sed -n '/Final congestion report/,/^Total/p;/^spine crossings/,$$p' $@.tmp
 	mv $@.tmp $@
+
+# LATER STAGE STAMPS
+TOP_LIB_ENV = HEAD_LIB_SLOW=$(TOP_HEAD_LIB_SLOW) HEAD_LIB_FAST=$(TOP_HEAD_LIB_FAST)
+
+$(TOP_BUILD)/cts.stamp: flow-stamps $(TOP_BUILD)/3_place.odb
+	$(call content_stamp,$(TOP_BUILD)/3_place.odb $(TOP_SDC) $(TOP_HEAD_LIBS) flow/scripts/corners.tcl \
+		flow/scripts/top_vt.tcl flow/scripts/top_cts.tcl,)
+
+$(TOP_BUILD)/global_route.stamp: flow-stamps $(TOP_BUILD)/4_cts.odb
+	$(call content_stamp,$(TOP_BUILD)/4_cts.odb $(TOP_SDC) $(TOP_HEAD_LIBS) flow/scripts/corners.tcl \
+		flow/scripts/top_vt.tcl flow/scripts/top_route.tcl,)
+
+$(TOP_BUILD)/detail_route.stamp: flow-stamps $(TOP_BUILD)/5_1_grt.odb
+	$(call content_stamp,$(TOP_BUILD)/5_1_grt.odb flow/scripts/top_route.tcl,)
+
+$(TOP_BUILD)/fill.stamp: flow-stamps $(TOP_BUILD)/5_route.odb
+	$(call content_stamp,$(TOP_BUILD)/5_route.odb flow/scripts/top_route.tcl,)
+
+$(TOP_BUILD)/final.stamp: flow-stamps $(TOP_BUILD)/6_final.odb
+	$(call content_stamp,$(TOP_BUILD)/6_final.odb flow/scripts/top_final.tcl,)
+
+$(TOP_BUILD)/gds.stamp: flow-stamps $(TOP_BUILD)/6_final.def
+	$(call content_stamp,$(TOP_BUILD)/6_final.def $(TOP_KLAYOUT_TECH) $(TOP_GDS_LIBRARIES) $(TOP_LEFS),$(TOP_GDS_EMPTY))
+
+$(TOP_BUILD)/reports/%/timing.stamp: flow-stamps $(TOP_BUILD)/%.odb
+	$(call content_stamp,$(TOP_BUILD)/$*.odb $(TOP_SDC) $(TOP_HEAD_LIBS) flow/scripts/corners.tcl \
+		flow/scripts/top_report.tcl,)
+
+$(TOP_BUILD)/reports/6_final/timing.stamp: $(TOP_BUILD)/6_final.spef
+
+# CLOCK TREE
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.stamp
+	@mkdir -p $(TOP_BUILD)/logs
+	$(TOP_ENV) $(TOP_LIB_ENV) INPUT_DB=$(TOP_BUILD)/3_place.odb OUTPUT_DB=$@.tmp \
+		$(TOP_OPENROAD) flow/scripts/top_cts.tcl > $(TOP_BUILD)/logs/4_cts.log 2>&1 \
+		|| { tail -30 $(TOP_BUILD)/logs/4_cts.log; exit 1; }
+	grep -E '^(head insertion|clock balance|vt |worst slack|tns)' $(TOP_BUILD)/logs/4_cts.log
+	mv $@.tmp $@
+
+# ROUTING
+# One script in three steps, each from the database of the step before.
+define top_route
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports/$(3)
+	$(TOP_ENV) $(TOP_LIB_ENV) STEP=$(1) INPUT_DB=$(2) REPORT_DIR=$(TOP_BUILD)/reports/$(3) OUTPUT_DB=$@.tmp \
+		$(TOP_OPENROAD) flow/scripts/top_route.tcl > $(TOP_BUILD)/logs/$(3).log 2>&1 \
+		|| { tail -40 $(TOP_BUILD)/logs/$(3).log; exit 1; }
+	mv $@.tmp $@
+endef
+
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/global_route.stamp
+	$(call top_route,global,$(TOP_BUILD)/4_cts.odb,5_1_grt)
+	cat $(TOP_BUILD)/reports/5_1_grt/overflow.txt
+
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/detail_route.stamp
+	$(call top_route,detail,$(TOP_BUILD)/5_1_grt.odb,5_route)
+	cat $(TOP_BUILD)/reports/5_route/drc_count.txt
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/fill.stamp
+	$(call top_route,fill,$(TOP_BUILD)/5_route.odb,6_final)
+
+# FINAL FILES
+$(TOP_BUILD)/6_final.def: $(TOP_BUILD)/final.stamp
+	@mkdir -p $(TOP_BUILD)/logs
+	$(TOP_ENV) INPUT_DB=$(TOP_BUILD)/6_final.odb IMAGE=$(TOP_BUILD)/6_final.png QT_QPA_PLATFORM=offscreen \
+		OUTPUT_DEF=$@.tmp OUTPUT_NETLIST=$(TOP_BUILD)/6_final.v OUTPUT_SPEF=$(TOP_BUILD)/6_final.spef \
+		$(TOP_OPENROAD) flow/scripts/top_final.tcl > $(TOP_BUILD)/logs/6_final.log 2>&1 \
+		|| { tail -30 $(TOP_BUILD)/logs/6_final.log; exit 1; }
+	mv $@.tmp $@
+
+$(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.def
+
+# The LEF paths of a .lyt count from the DEF's folder, so the copy is written
+# there.
+$(TOP_BUILD)/lae_top.lyt: $(TOP_KLAYOUT_TECH) $(TOP_LEFS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/gds.stamp $(TOP_BUILD)/lae_top.lyt
+	GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=lae_top \
+		-rd in_def=$(TOP_BUILD)/6_final.def -rd in_files="$(TOP_GDS_LIBRARIES)" -rd seal_file= \
+		-rd out_file=$@.tmp.gds -rd tech_file=$(TOP_BUILD)/lae_top.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/6_gds.log 2>&1 \
+		|| { tail -30 $(TOP_BUILD)/logs/6_gds.log; exit 1; }
+	if grep -E '^\[ERROR\]|WARNING.*(not found|no via)' $(TOP_BUILD)/logs/6_gds.log; then exit 1; fi
+	mv $@.tmp.gds $@
+
+# REPORTS
+# One corner a session: setup and hold at the slow corner, clock slew at
+# typical, hold at the fast one.
+$(TOP_BUILD)/reports/%/timing.txt: $(TOP_BUILD)/reports/%/timing.stamp
+	@mkdir -p $(TOP_BUILD)/logs
+	for corner in slow typical fast; do \
+		lib=$(if $(TOP_HEAD_LIBS),$(BUILD)/lae_head/lae_head_$$corner.lib); \
+		$(TOP_ENV) CORNER=$$corner STAGE=$* INPUT_DB=$(TOP_BUILD)/$*.odb HEAD_LIB=$$lib \
+			INPUT_SPEF=$(if $(filter 6_final,$*),$(TOP_BUILD)/6_final.spef) REPORT_DIR=$(@D) \
+			$(TOP_OPENROAD) flow/scripts/top_report.tcl > $(TOP_BUILD)/logs/report_$*_$$corner.log 2>&1 \
+			|| { tail -30 $(TOP_BUILD)/logs/report_$*_$$corner.log; exit 1; }; \
+	done
+	cat $(@D)/timing_slow.txt $(@D)/timing_typical.txt $(@D)/timing_fast.txt > $@
+	cat $@

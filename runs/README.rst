@@ -21,23 +21,23 @@ One row a run that decided something. Setup figures are at SS with 5% OCV and th
      - both
      - fd17500
      - synthesis
-     - 
-     - 
-     - 
-     - 
-     - 
+     - -
+     - -
+     - -
+     - -
+     - -
      - head cells 7,470, top cells 5,656
      - first_synthesis.rst
    * - round rate
      - top
      - fd17500
      - RTL simulation
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
      - round_rate.rst
    * - first placement
      - head
@@ -47,7 +47,7 @@ One row a run that decided something. Setup figures are at SS with 5% OCV and th
      - 0
      - not judged
      - 97 (trial)
-     - 
+     - -
      - die 30,250
      - head_placement.rst
    * - placement
@@ -58,6 +58,39 @@ One row a run that decided something. Setup figures are at SS with 5% OCV and th
      - 0
      - not judged
      - 0 (trial)
-     - 
+     - -
      - die 30,030
      - head_placement.rst
+   * - clock tree
+     - head
+     - see record
+     - clock tree, trial global route
+     - +157.0
+     - 0
+     - +18.3 SS, +9.1 FF
+     - 77,001 (after tree)
+     - -
+     - die 30,030
+     - head_clock_tree.rst
+   * - top spine route
+     - top
+     - cc5699e
+     - placement, global route
+     - -
+     - -
+     - not judged
+     - 0
+     - -
+     - die 230,155 (placeholder heads)
+     - top_floorplan.rst
+   * - top clock tree
+     - top
+     - see record
+     - clock tree
+     - +1.7
+     - 0
+     - -0.1 SS, +2.1 FF
+     - -
+     - -
+     - die 230,155 (placeholder heads)
+     - top_floorplan.rst

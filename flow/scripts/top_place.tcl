@@ -1,46 +1,17 @@
 source $::env(FLOW_SCRIPTS)/libraries.tcl
+source $::env(FLOW_SCRIPTS)/top_vt.tcl
 set_thread_count $::env(THREADS)
 
 # DESIGN
+# The head's slow view once its flow has written one.
+if {$::env(HEAD_LIB) ne ""} {
+  read_liberty $::env(HEAD_LIB)
+}
 read_db $::env(INPUT_DB)
 set_flow_rules
 read_sdc $::env(SDC_FILE)
 
 set block [ord::get_db_block]
-
-# GLOBAL PLACEMENT
-# The spine is far from full, so the density target keeps each unit compact
-# next to its pins instead of spreading it over the spine.
-global_placement -density 0.5 -pad_left 1 -pad_right 1
-
-# PLACEMENT CHECK
-# Cells outside the spine, other than the ring stop's in the west channel.
-set spine_low 0
-set spine_high 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "lae_head"} continue
-  set box [$inst getBBox]
-  if {[$inst getOrient] eq "MX"} {
-    set spine_low [expr {max($spine_low, [$box yMax])}]
-  } else {
-    set spine_high [expr {$spine_high == 0 ? [$box yMin] : min($spine_high, [$box yMin])}]
-  }
-}
-set ring_box [lindex [[$block findRegion ring] getBoundaries] 0]
-set strays {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set in_ring [expr {$x >= [$ring_box xMin] && $x <= [$ring_box xMax]
-                     && $y >= [$ring_box yMin] && $y <= [$ring_box yMax]}]
-  if {($y < $spine_low || $y > $spine_high) && !$in_ring} {
-    lappend strays [$inst getName]
-  }
-}
-puts "cells outside the spine and the ring's region: [llength $strays] [lrange $strays 0 9]"
 
 # The regions guide global placement only. They are removed before repair, so
 # that buffers and the clock tree may go wherever their nets run.
@@ -52,14 +23,45 @@ foreach region [$block getRegions] {
 }
 estimate_parasitics -placement
 
-# REPAIR
-# Long spine nets (the pass-through crosses the die) get buffers here.
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own next to the pin.
+buffer_ports -inputs -outputs
+
+# ELECTRICAL REPAIR
+# Long spine nets (the pass-through crosses the die) get buffers here. Both
+# modes hold scan_en constant, so repair would leave its 7,800 loads on one
+# net. It is released for this repair only and then held at 0 again.
+unset_case_analysis [get_ports scan_en]
+set_input_delay -clock clk 0 [get_ports scan_en]
 repair_design
+unset_input_delay -clock clk [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
+
+# SETUP REPAIR
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+repair_timing -setup -setup_margin 20 -repair_tns 100
+detailed_placement
+check_placement -verbose
+
+# VT RECOVERY
+# The margin covers what the clock tree and routing take from setup.
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+recover_vt 50 -placement
+report_vt_share
+
+# New buffers join the supplies.
+global_connect
+
 estimate_parasitics -placement
 report_design_area
 report_worst_slack -max -digits 3
 report_tns -digits 3
 
 write_db $::env(OUTPUT_DB)
+write_verilog $::env(OUTPUT_NETLIST)

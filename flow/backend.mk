@@ -1,0 +1,131 @@
+# SETTINGS
+HEAD_VIEW_CORNERS := slow typical fast
+HEAD_KLAYOUT_TECH := $(FLOW_PLATFORM)/KLayout/asap7.lyt
+HEAD_GDS_LIBRARIES := $(foreach vt,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+HEAD_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(FLOW_PLATFORM)/lef/$(macro).lef)
+
+HEAD_VIEWS := $(HEAD_BUILD)/lae_head.lef $(HEAD_VIEW_CORNERS:%=$(HEAD_BUILD)/lae_head_%.lib)
+
+.PHONY: cts-head route-head final-head views-head
+
+cts-head: $(HEAD_BUILD)/4_cts.odb $(HEAD_BUILD)/reports/4_cts/timing.txt
+route-head: $(HEAD_BUILD)/5_route.odb $(HEAD_BUILD)/reports/5_1_grt/timing.txt
+final-head: $(HEAD_BUILD)/6_final.gds $(HEAD_BUILD)/reports/6_final/timing.txt
+views-head: $(HEAD_VIEWS)
+
+.SECONDARY: $(HEAD_BUILD)/6_final.def $(HEAD_BUILD)/6_final.v $(HEAD_BUILD)/6_final.spef
+
+# STAMPS
+$(HEAD_BUILD)/cts.stamp: flow-stamps $(HEAD_BUILD)/3_place.odb
+	$(call content_stamp,$(HEAD_BUILD)/3_place.odb $(HEAD_BUILD)/scan_chains.txt $(HEAD_SDC) \
+		flow/scripts/corners.tcl flow/scripts/cts.tcl)
+
+$(HEAD_BUILD)/global_route.stamp: flow-stamps $(HEAD_BUILD)/4_cts.odb
+	$(call content_stamp,$(HEAD_BUILD)/4_cts.odb $(HEAD_SDC) flow/scripts/corners.tcl flow/scripts/route.tcl)
+
+$(HEAD_BUILD)/detail_route.stamp: flow-stamps $(HEAD_BUILD)/5_1_grt.odb
+	$(call content_stamp,$(HEAD_BUILD)/5_1_grt.odb flow/scripts/corners.tcl flow/scripts/route.tcl)
+
+$(HEAD_BUILD)/fill.stamp: flow-stamps $(HEAD_BUILD)/5_route.odb
+	$(call content_stamp,$(HEAD_BUILD)/5_route.odb flow/scripts/corners.tcl flow/scripts/route.tcl)
+
+$(HEAD_BUILD)/final.stamp: flow-stamps $(HEAD_BUILD)/6_final.odb
+	$(call content_stamp,$(HEAD_BUILD)/6_final.odb $(HEAD_KLAYOUT_TECH) $(HEAD_GDS_LIBRARIES) \
+		flow/scripts/corners.tcl flow/scripts/final.tcl)
+
+$(HEAD_BUILD)/views.stamp: flow-stamps $(HEAD_BUILD)/6_final.odb $(HEAD_BUILD)/6_final.spef
+	$(call content_stamp,$(HEAD_BUILD)/6_final.odb $(HEAD_BUILD)/6_final.spef $(HEAD_SDC) \
+		flow/scripts/corners.tcl flow/scripts/views.tcl)
+
+$(HEAD_BUILD)/reports/%/timing.stamp: flow-stamps $(HEAD_BUILD)/%.odb
+	$(call content_stamp,$(HEAD_BUILD)/$*.odb $(HEAD_SDC) flow/scripts/corners.tcl flow/scripts/stage_report.tcl)
+
+# CLOCK TREE
+$(HEAD_BUILD)/4_cts.odb: $(HEAD_BUILD)/cts.stamp
+	@mkdir -p $(HEAD_BUILD)/logs
+	$(FLOW_ENV) INPUT_DB=$(HEAD_BUILD)/3_place.odb SDC_FILE=$(HEAD_SDC) OUTPUT_DB=$@.tmp \
+		SCAN_ORDER=$(HEAD_BUILD)/scan_chains.txt SCAN_ORDER_OUT=$(HEAD_BUILD)/scan_chains_4_cts.txt \
+		$(HEAD_OPENROAD) flow/scripts/cts.tcl > $(HEAD_BUILD)/logs/4_cts.log 2>&1 \
+		|| { tail -30 $(HEAD_BUILD)/logs/4_cts.log; exit 1; }
+	grep -E '^(macro band|clock gates|sram clock|skew trim|scan order|worst slack|tns)' $(HEAD_BUILD)/logs/4_cts.log
+	mv $@.tmp $@
+
+# ROUTING
+# One script in three steps, each from the database of the step before.
+define head_route
+	@mkdir -p $(HEAD_BUILD)/logs $(HEAD_BUILD)/reports/$(3)
+	$(FLOW_ENV) STEP=$(1) INPUT_DB=$(2) SDC_FILE=$(HEAD_SDC) REPORT_DIR=$(HEAD_BUILD)/reports/$(3) OUTPUT_DB=$@.tmp \
+		$(HEAD_OPENROAD) flow/scripts/route.tcl > $(HEAD_BUILD)/logs/$(3).log 2>&1 \
+		|| { tail -40 $(HEAD_BUILD)/logs/$(3).log; exit 1; }
+	mv $@.tmp $@
+endef
+
+$(HEAD_BUILD)/5_1_grt.odb: $(HEAD_BUILD)/global_route.stamp
+	$(call head_route,global,$(HEAD_BUILD)/4_cts.odb,5_1_grt)
+	cat $(HEAD_BUILD)/reports/5_1_grt/overflow.txt
+
+$(HEAD_BUILD)/5_route.odb: $(HEAD_BUILD)/detail_route.stamp
+	$(call head_route,detail,$(HEAD_BUILD)/5_1_grt.odb,5_route)
+	cat $(HEAD_BUILD)/reports/5_route/drc_count.txt
+
+$(HEAD_BUILD)/6_final.odb: $(HEAD_BUILD)/fill.stamp
+	$(call head_route,fill,$(HEAD_BUILD)/5_route.odb,6_final)
+
+# FINAL FILES
+# The layer map is the platform's own, in its KLayout technology. The LEF
+# paths of a .lyt count from the DEF's folder, so the copy is written there.
+$(HEAD_BUILD)/6_final.def: $(HEAD_BUILD)/final.stamp
+	@mkdir -p $(HEAD_BUILD)/logs $(HEAD_BUILD)/reports/6_final
+	$(FLOW_ENV) INPUT_DB=$(HEAD_BUILD)/6_final.odb SDC_FILE=$(HEAD_SDC) \
+		OUTPUT_DEF=$@.tmp OUTPUT_NETLIST=$(HEAD_BUILD)/6_final.v OUTPUT_SPEF=$(HEAD_BUILD)/6_final.spef \
+		$(HEAD_OPENROAD) flow/scripts/final.tcl > $(HEAD_BUILD)/logs/6_final.log 2>&1 \
+		|| { tail -30 $(HEAD_BUILD)/logs/6_final.log; exit 1; }
+	mv $@.tmp $@
+
+$(HEAD_BUILD)/6_final.v $(HEAD_BUILD)/6_final.spef: $(HEAD_BUILD)/6_final.def
+
+$(HEAD_BUILD)/lae_head.lyt: $(HEAD_KLAYOUT_TECH)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(HEAD_LEFS) --reference-dir $(HEAD_BUILD)
+
+$(HEAD_BUILD)/6_final.gds: $(HEAD_BUILD)/6_final.def $(HEAD_BUILD)/lae_head.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=lae_head \
+		-rd in_def=$< -rd in_files="$(HEAD_GDS_LIBRARIES)" -rd seal_file= -rd out_file=$@.tmp.gds \
+		-rd tech_file=$(HEAD_BUILD)/lae_head.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(HEAD_BUILD)/logs/6_gds.log 2>&1 \
+		|| { tail -30 $(HEAD_BUILD)/logs/6_gds.log; exit 1; }
+	if grep -E '^\[ERROR\]|WARNING.*(not found|no via)' $(HEAD_BUILD)/logs/6_gds.log; then exit 1; fi
+	mv $@.tmp.gds $@
+
+# VIEWS
+# One openroad session a corner. With several corners loaded, every view gets
+# the slow corner's clock-to-output. The LEF comes with the slow view.
+$(HEAD_BUILD)/lae_head_%.lib: $(HEAD_BUILD)/views.stamp
+	@mkdir -p $(HEAD_BUILD)/logs
+	$(FLOW_ENV) CORNER=$* INPUT_DB=$(HEAD_BUILD)/6_final.odb INPUT_SPEF=$(HEAD_BUILD)/6_final.spef \
+		SDC_FILE=$(HEAD_SDC) VIEW_SDC=$(HEAD_BUILD)/lae_head.views.$*.sdc \
+		OUTPUT_LIB=$@.tmp OUTPUT_LEF=$(if $(filter slow,$*),$(HEAD_BUILD)/lae_head.lef.tmp) \
+		$(HEAD_OPENROAD) flow/scripts/views.tcl > $(HEAD_BUILD)/logs/views_$*.log 2>&1 \
+		|| { tail -30 $(HEAD_BUILD)/logs/views_$*.log; exit 1; }
+	$(if $(filter slow,$*),mv $(HEAD_BUILD)/lae_head.lef.tmp $(HEAD_BUILD)/lae_head.lef)
+	mv $@.tmp $@
+
+$(HEAD_BUILD)/lae_head.lef: $(HEAD_BUILD)/lae_head_slow.lib
+
+# REPORTS
+# Each stage is timed one corner a session, as sign-off does: setup and hold
+# at the slow corner, clock slew at typical, hold at the fast one.
+$(HEAD_BUILD)/reports/%/timing.txt: $(HEAD_BUILD)/reports/%/timing.stamp
+	@mkdir -p $(HEAD_BUILD)/logs
+	for corner in slow typical fast; do \
+		$(FLOW_ENV) CORNER=$$corner STAGE=$* INPUT_DB=$(HEAD_BUILD)/$*.odb SDC_FILE=$(HEAD_SDC) \
+			INPUT_SPEF=$(if $(filter 6_final,$*),$(HEAD_BUILD)/6_final.spef) REPORT_DIR=$(@D) \
+			$(HEAD_OPENROAD) flow/scripts/stage_report.tcl > $(HEAD_BUILD)/logs/report_$*_$$corner.log 2>&1 \
+			|| { tail -30 $(HEAD_BUILD)/logs/report_$*_$$corner.log; exit 1; }; \
+	done
+	cat $(@D)/timing_slow.txt $(@D)/timing_typical.txt $(@D)/timing_fast.txt > $@
+	cat $@
+
+$(HEAD_BUILD)/reports/6_final/timing.stamp: $(HEAD_BUILD)/6_final.spef
