@@ -56,6 +56,11 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $core_left $core_bottom $core_right $core_top]
 source $platform_dir/openRoad/make_tracks.tcl
 
+# ROUTING LAYERS
+# Set here so that the database carries the head's layer limit from the start
+# and every later estimate uses it.
+set_routing_layers -signal M2-M5 -clock M3-M5
+
 # MACROS
 # One band along the north edge. Each channel faces two pin edges, so every
 # macro left of a channel is mirrored (MY) and every one right of it is not.
