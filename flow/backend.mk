@@ -20,16 +20,19 @@ views-head: $(HEAD_VIEWS)
 # STAMPS
 $(HEAD_BUILD)/cts.stamp: flow-stamps $(HEAD_BUILD)/3_place.odb
 	$(call content_stamp,$(HEAD_BUILD)/3_place.odb $(HEAD_BUILD)/scan_chains.txt $(HEAD_SDC) \
-		flow/scripts/corners.tcl flow/scripts/cts.tcl)
+		flow/scripts/corners.tcl flow/scripts/clock_tree.tcl flow/scripts/cts.tcl)
 
 $(HEAD_BUILD)/global_route.stamp: flow-stamps $(HEAD_BUILD)/4_cts.odb
-	$(call content_stamp,$(HEAD_BUILD)/4_cts.odb $(HEAD_SDC) flow/scripts/corners.tcl flow/scripts/route.tcl)
+	$(call content_stamp,$(HEAD_BUILD)/4_cts.odb $(HEAD_SDC) flow/scripts/corners.tcl flow/scripts/clock_tree.tcl \
+		flow/scripts/route.tcl)
 
 $(HEAD_BUILD)/detail_route.stamp: flow-stamps $(HEAD_BUILD)/5_1_grt.odb
-	$(call content_stamp,$(HEAD_BUILD)/5_1_grt.odb flow/scripts/corners.tcl flow/scripts/route.tcl)
+	$(call content_stamp,$(HEAD_BUILD)/5_1_grt.odb flow/scripts/corners.tcl flow/scripts/clock_tree.tcl \
+		flow/scripts/route.tcl)
 
-$(HEAD_BUILD)/fill.stamp: flow-stamps $(HEAD_BUILD)/5_route.odb
-	$(call content_stamp,$(HEAD_BUILD)/5_route.odb flow/scripts/corners.tcl flow/scripts/route.tcl)
+$(HEAD_BUILD)/final_route.stamp: flow-stamps $(HEAD_BUILD)/5_route.odb
+	$(call content_stamp,$(HEAD_BUILD)/5_route.odb flow/scripts/corners.tcl flow/scripts/clock_tree.tcl \
+		flow/scripts/route.tcl)
 
 $(HEAD_BUILD)/final.stamp: flow-stamps $(HEAD_BUILD)/6_final.odb
 	$(call content_stamp,$(HEAD_BUILD)/6_final.odb $(HEAD_KLAYOUT_TECH) $(HEAD_GDS_LIBRARIES) \
@@ -70,8 +73,8 @@ $(HEAD_BUILD)/5_route.odb: $(HEAD_BUILD)/detail_route.stamp
 	$(call head_route,detail,$(HEAD_BUILD)/5_1_grt.odb,5_route)
 	cat $(HEAD_BUILD)/reports/5_route/drc_count.txt
 
-$(HEAD_BUILD)/6_final.odb: $(HEAD_BUILD)/fill.stamp
-	$(call head_route,fill,$(HEAD_BUILD)/5_route.odb,6_final)
+$(HEAD_BUILD)/6_final.odb: $(HEAD_BUILD)/final_route.stamp
+	$(call head_route,final,$(HEAD_BUILD)/5_route.odb,6_final)
 
 # FINAL FILES
 # The layer map is the platform's own, in its KLayout technology. The LEF
@@ -80,6 +83,7 @@ $(HEAD_BUILD)/6_final.def: $(HEAD_BUILD)/final.stamp
 	@mkdir -p $(HEAD_BUILD)/logs $(HEAD_BUILD)/reports/6_final
 	$(FLOW_ENV) INPUT_DB=$(HEAD_BUILD)/6_final.odb SDC_FILE=$(HEAD_SDC) \
 		OUTPUT_DEF=$@.tmp OUTPUT_NETLIST=$(HEAD_BUILD)/6_final.v OUTPUT_SPEF=$(HEAD_BUILD)/6_final.spef \
+		IMAGE=$(HEAD_BUILD)/reports/6_final/routed.png QT_QPA_PLATFORM=offscreen \
 		$(HEAD_OPENROAD) flow/scripts/final.tcl > $(HEAD_BUILD)/logs/6_final.log 2>&1 \
 		|| { tail -30 $(HEAD_BUILD)/logs/6_final.log; exit 1; }
 	mv $@.tmp $@

@@ -16,7 +16,7 @@ TOP_SCAN_ORDER := $(TOP_BUILD)/scan_chains.txt
 
 FLAT_MODES := func shift
 
-.PHONY: scan-shift-head scan-shift-top four-state flat-timing signoff
+.PHONY: scan-shift-head scan-shift-top four-state flat-timing slvt-share signoff
 
 # SCAN SHIFT
 scan-shift-head:
@@ -58,4 +58,16 @@ signoff: final-head views-head final-top
 	$(MAKE) --no-print-directory scan-shift-top || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory slvt-share || status=1; \
+	$(MAKE) --no-print-directory check-targets HEAD_EARLY_DB=$(HEAD_BUILD)/6_final.odb || status=1; \
 	exit $$status
+
+# SLVT SHARE
+# Of the standard cells in each level's final netlist, against the plan's
+# ceiling that the script holds.
+slvt-share:
+	@mkdir -p $(BUILD)/slvt_share
+	@status=0; for level in lae_head lae_top; do \
+		tclsh scripts/slvt_share.tcl $(BUILD)/$$level/6_final.v > $(BUILD)/slvt_share/$$level.txt || status=1; \
+		cat $(BUILD)/slvt_share/$$level.txt; \
+	done; exit $$status

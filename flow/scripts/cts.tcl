@@ -1,4 +1,5 @@
 source $::env(FLOW_SCRIPTS)/corners.tcl
+source $::env(FLOW_SCRIPTS)/clock_tree.tcl
 
 read_corner_libraries {slow fast}
 read_db $::env(INPUT_DB)
@@ -101,80 +102,6 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# TREE WALKS
-proc clock_input {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc is_clock_buffer {inst} {
-  return [regexp {^BUFx} [[$inst getMaster] getName]]
-}
-
-proc is_clock_sink {iterm} {
-  set master [[$iterm getInst] getMaster]
-  set pin [[$iterm getMTerm] getName]
-  return [expr {([$master isBlock] && $pin eq "clk") || ([string match SDF* [$master getName]] && $pin eq "CLK")}]
-}
-
-proc is_clock_driver {inst} {
-  return [regexp {^(BUFx|ICG)} [[$inst getMaster] getName]]
-}
-
-# Whether the net is reached from the clock port through buffers alone
-proc is_ungated {net} {
-  while {[set driver [$net getFirstOutput]] ne "NULL"} {
-    set inst [$driver getInst]
-    if {![is_clock_buffer $inst]} {
-      return 0
-    }
-    set net [[clock_input $inst] getNet]
-  }
-  return [expr {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] clk] >= 0}]
-}
-
-proc pin_of {iterm} {
-  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
-proc late_arrival {iterm} {
-  return [get_property [pin_of $iterm] arrival_max_rise]
-}
-
-proc location {iterm} {
-  global dbu
-  lassign [$iterm getAvgXY] found x y
-  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-}
-
-# Every net whose driver is a tree buffer or clock gate and which drives a
-# register or SRAM, with the driver's clock input and the sinks' mean arrival
-proc leaf_groups {} {
-  global block
-  set groups {}
-  foreach net [$block getNets] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![is_clock_driver [$driver getInst]]} {
-      continue
-    }
-    set total 0.0
-    set count 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [is_clock_sink $iterm]} {
-        set total [expr {$total + [late_arrival $iterm]}]
-        incr count
-      }
-    }
-    if {$count > 0} {
-      lappend groups [list [clock_input [$driver getInst]] [expr {$total / $count}] $count]
-    }
-  }
-  return $groups
-}
 
 # CLOCK GATES BESIDE THEIR BRANCHES
 # The builder puts each gated branch's first buffer at the middle of its
@@ -201,30 +128,13 @@ foreach inst [$block getInsts] {
 puts "clock gates: $moved moved beside their branches"
 estimate_parasitics -placement
 
-# TARGET ARRIVAL
-# The 80th percentile of the register arrivals at the slow corner, counted by
-# register. Later leaves are left as they are.
-proc register_target {} {
-  set arrivals {}
-  foreach group [leaf_groups] {
-    lassign $group input arrival count
-    if {![string match *_clock_buffer [[$input getInst] getName]]} {
-      lappend arrivals {*}[lrepeat $count $arrival]
-    }
-  }
-  set arrivals [lsort -real $arrivals]
-  return [lindex $arrivals [expr {int(0.8 * [llength $arrivals])}]]
-}
-
 # SRAMS ON THE REGISTER TREE
 # Each SRAM gets a buffer beside its clock pin, at the top of its channel,
 # where the wire to the 25 fF pin is short enough for the slew limit. The
 # buffers of one channel share a buffer at the channel's mouth, fed by a tap
 # buffer beside a driver of the ungated tree, so that the long wires load no
-# net of the register tree. The SRAMs are clocked 40 ps ahead of the
-# registers: their inputs need 50 ps of hold, which the lead saves in buffers
-# at the channels' mouths, and the read path into the read register gains it.
-set sram_lead 40.0
+# net of the register tree. The SRAMs are clocked ahead of the registers by
+# the lead set in clock_tree.tcl.
 set master_x6 [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set master_x12 [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
@@ -354,58 +264,19 @@ foreach branch $branches {
 }
 estimate_parasitics -placement
 
+# LONG CLOCK WIRES
+# A leaf whose registers straddle a channel's mouth spanned 54 um and reached
+# 121 ps of slew once routed, and the wire from the port buffer to the root
+# took 100 ps. Repeaters go on every clock net longer than 60 um.
+repair_clock_nets -max_wire_length 60
+estimate_parasitics -placement
+
 # SKEW TRIM
 # The builder balances each gated branch against the others in steps of one
-# root buffer (about 30 ps), so whole branches arrive early. Each leaf driver
-# whose sinks arrive earlier than the target by more than half a step gets a
-# BUFx2 ahead of it, in up to five rounds.
-proc trim_target {input} {
-  global target sram_lead
-  if {[string match *_clock_buffer [[$input getInst] getName]]} {
-    return [expr {$target - $sram_lead}]
-  }
-  return $target
-}
-
-set trim_cell BUFx2_ASAP7_75t_L
-set trim_step 16.0
-set trim_count 0
-puts [format "skew trim: target %.1f ps" $target]
-for {set round 0} {$round < 5} {incr round} {
-  set inserted 0
-  foreach group [leaf_groups] {
-    lassign $group input arrival
-    if {[trim_target $input] - $arrival > 0.5 * $trim_step} {
-      incr trim_count
-      insert_buffer -buffer_cell $trim_cell -load_pins [pin_of $input] \
-        -location [location $input] -buffer_name clock_trim_$trim_count -net_name clock_trim_net_$trim_count
-      incr inserted
-    }
-  }
-  puts "skew trim: round $round, $inserted buffers"
-  if {$inserted == 0} {
-    break
-  }
-  estimate_parasitics -placement
-}
-foreach net [$block getNets] {
-  if {[string match clock_trim_net_* [$net getName]]} {
-    $net setSigType CLOCK
-  }
-}
+# root buffer (about 30 ps), so whole branches arrive early. The global route
+# trims again with routed wires.
+trim_clock_leaves $target 8 -placement
 global_connect
-
-set arrivals {}
-foreach group [leaf_groups] {
-  lassign $group input arrival
-  if {[string match *_clock_buffer [[$input getInst] getName]]} {
-    puts [format "sram clock: %s arrives at %.1f ps" [[$input getInst] getName] $arrival]
-  } else {
-    lappend arrivals $arrival
-  }
-}
-set arrivals [lsort -real $arrivals]
-puts [format "skew trim: %d buffers, leaves from %.1f to %.1f ps" $trim_count [lindex $arrivals 0] [lindex $arrivals end]]
 
 # LEGALIZATION
 detailed_placement

@@ -94,7 +94,10 @@ set x_b [expr {$x_a + $channel + $column + $gap + $column}]
 set x_c [expr {$x_b + $channel + $column + $gap + $column}]
 set band_top [expr {floor($core_top / 0.048) * 0.048}]
 set band_bottom [expr {$band_top - [dict get $macro_height u_state_e0]}]
-set lower_top [expr {$band_top - [dict get $macro_height u_act0]}]
+# The lower SRAM of a stack stands one pitch below the upper one. The upper
+# macro's lowest pin is 48 nm above its edge, and M4 must keep 72 nm from the
+# lower macro's obstruction, which counts as wide metal.
+set lower_top [expr {$band_top - [dict get $macro_height u_act0] - 0.048}]
 
 # name, west edge, top edge, orientation
 set placements [list \

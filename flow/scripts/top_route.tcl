@@ -110,8 +110,10 @@ switch $::env(STEP) {
 
   detail {
     # DETAILED ROUTE
+    # On the layers set above, as the platform routes: M1 holds only the
+    # cells' pins.
     detailed_route -output_drc $report_dir/drc.rpt -output_maze $report_dir/maze.log \
-      -bottom_routing_layer M1 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+      -droute_end_iter 64 -verbose 1
 
     set violations 0
     if {[file exists $report_dir/drc.rpt]} {

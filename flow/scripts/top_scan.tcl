@@ -175,6 +175,10 @@ proc top_scan_stitch {order_file no_end_patterns} {
         error "scan_out\[$chain\] is not driven by u_head7"
       }
       $scan_out disconnect
+      # The net keeps the port's name after the port leaves it, and the
+      # written netlist then joins the head's output straight to the port,
+      # past the top's flops. It takes a name of its own.
+      $previous rename "u_head7_scan_out_$chain"
     } else {
       set scan_in [$block findBTerm "scan_in\[$chain\]"]
       set previous [$scan_in getNet]
