@@ -26,6 +26,10 @@ $(HEAD_BUILD)/global_route.stamp: flow-stamps $(HEAD_BUILD)/4_cts.odb
 	$(call content_stamp,$(HEAD_BUILD)/4_cts.odb $(HEAD_SDC) flow/scripts/corners.tcl flow/scripts/clock_tree.tcl \
 		flow/scripts/route.tcl)
 
+$(HEAD_BUILD)/route_repair.stamp: flow-stamps $(HEAD_BUILD)/5_0_grt.odb
+	$(call content_stamp,$(HEAD_BUILD)/5_0_grt.odb $(HEAD_SDC) flow/scripts/corners.tcl flow/scripts/clock_tree.tcl \
+		flow/scripts/route.tcl)
+
 $(HEAD_BUILD)/detail_route.stamp: flow-stamps $(HEAD_BUILD)/5_1_grt.odb
 	$(call content_stamp,$(HEAD_BUILD)/5_1_grt.odb flow/scripts/corners.tcl flow/scripts/clock_tree.tcl \
 		flow/scripts/route.tcl)
@@ -65,8 +69,12 @@ define head_route
 	mv $@.tmp $@
 endef
 
-$(HEAD_BUILD)/5_1_grt.odb: $(HEAD_BUILD)/global_route.stamp
-	$(call head_route,global,$(HEAD_BUILD)/4_cts.odb,5_1_grt)
+$(HEAD_BUILD)/5_0_grt.odb: $(HEAD_BUILD)/global_route.stamp
+	$(call head_route,global,$(HEAD_BUILD)/4_cts.odb,5_0_grt)
+	cat $(HEAD_BUILD)/reports/5_0_grt/overflow.txt
+
+$(HEAD_BUILD)/5_1_grt.odb: $(HEAD_BUILD)/route_repair.stamp
+	$(call head_route,repair,$(HEAD_BUILD)/5_0_grt.odb,5_1_grt)
 	cat $(HEAD_BUILD)/reports/5_1_grt/overflow.txt
 
 $(HEAD_BUILD)/5_route.odb: $(HEAD_BUILD)/detail_route.stamp

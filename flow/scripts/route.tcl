@@ -18,10 +18,12 @@ file mkdir $report_dir
 # arrivals to 142 ps and their slew to 93 ps at the slow corner. The band
 # under the SRAMs has only M2 and M4 across it, and the traffic between its
 # west and east halves overflowed both by 10% at the platform's 25% derate.
-# M4 holds no cell pins, so it keeps 10% only.
+# M4 holds no cell pins, so it keeps 5% only: at 10%, the route after the
+# skew trim's thousand clock nets left three gcells of M4 one track over in
+# the middle of the lane band.
 set_routing_layers -signal M2-M5 -clock M4-M5
 set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M4 0.05
 
 # Global routing with the overflow counted from the router's own table. Any
 # overflow stops the flow, with the congested places listed.
@@ -141,21 +143,23 @@ switch $::env(STEP) {
     # The tree was balanced with wires estimated on M5. Routed, the gated
     # branches came out 50 to 70 ps later than the ungated one at the slow
     # corner, and the global route's estimate was within 15 ps of extraction,
-    # so the leaves are trimmed again against it. Buffers are added inside
-    # the incremental route, which then routes their nets.
+    # so the leaves are trimmed again against it. The trim buffers stand at
+    # their leaf driver's input, so the routed wires still hold for the
+    # rounds. Routing a thousand new clock nets incrementally had not ended
+    # after 55 minutes, so the whole design is routed again afterwards,
+    # which takes ten.
     estimate_parasitics -global_routing
     set target [register_target]
-    global_route -start_incremental
     trim_clock_leaves $target 8 -global_routing
     detailed_placement -max_displacement {60 60}
-    file delete $report_dir/congestion_trim.rpt
-    global_route -end_incremental -congestion_report_file $report_dir/congestion_trim.rpt
-    set markers [count_markers $report_dir/congestion_trim.rpt]
-    if {$markers > 0} {
-      write_overflow "$markers gcells after the trim"
-    }
+    write_overflow [route_globally congestion_trim]
+  }
 
+  repair {
     # REPAIR WITH ROUTED WIRES
+    # In a session of its own: after the trim and the second route in one
+    # session, repair_design stopped with EST-0104 (inconsistent parasitics
+    # state).
     # As after the tree: setup at the slow corner, hold at both with the same
     # margin and the HB delay cells.
     estimate_parasitics -global_routing
