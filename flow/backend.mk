@@ -36,7 +36,7 @@ $(HEAD_BUILD)/detail_route.stamp: flow-stamps $(HEAD_BUILD)/5_1_grt.odb
 
 $(HEAD_BUILD)/final_route.stamp: flow-stamps $(HEAD_BUILD)/5_route.odb
 	$(call content_stamp,$(HEAD_BUILD)/5_route.odb flow/scripts/corners.tcl flow/scripts/clock_tree.tcl \
-		flow/scripts/route.tcl)
+		flow/scripts/route.tcl flow/scripts/net_names.tcl)
 
 $(HEAD_BUILD)/final.stamp: flow-stamps $(HEAD_BUILD)/6_final.odb
 	$(call content_stamp,$(HEAD_BUILD)/6_final.odb $(HEAD_KLAYOUT_TECH) $(HEAD_GDS_LIBRARIES) \
@@ -58,6 +58,17 @@ $(HEAD_BUILD)/4_cts.odb: $(HEAD_BUILD)/cts.stamp
 		|| { tail -30 $(HEAD_BUILD)/logs/4_cts.log; exit 1; }
 	grep -E '^(macro band|clock gates|sram clock|skew trim|scan order|worst slack|tns)' $(HEAD_BUILD)/logs/4_cts.log
 	mv $@.tmp $@
+
+# NET NAMES
+# Of the final database, in place: no net may bear the name of a port that it
+# is not on. A failure removes the database.
+define net_names
+	$(FLOW_ENV) INPUT_DB=$(1) OUTPUT_DB=$(1).named openroad -exit -no_init -no_splash -threads 1 \
+		flow/scripts/net_names.tcl > $(dir $(1))logs/net_names.log 2>&1 \
+		|| { tail -5 $(dir $(1))logs/net_names.log; rm -f $(1); exit 1; }
+	grep '^net names' $(dir $(1))logs/net_names.log
+	mv $(1).named $(1)
+endef
 
 # ROUTING
 # One script in three steps, each from the database of the step before.
@@ -83,6 +94,7 @@ $(HEAD_BUILD)/5_route.odb: $(HEAD_BUILD)/detail_route.stamp
 
 $(HEAD_BUILD)/6_final.odb: $(HEAD_BUILD)/final_route.stamp
 	$(call head_route,final,$(HEAD_BUILD)/5_route.odb,6_final)
+	$(call net_names,$@)
 
 # FINAL FILES
 # The layer map is the platform's own, in its KLayout technology. The LEF

@@ -130,7 +130,7 @@ $(TOP_BUILD)/detail_route.stamp: flow-stamps $(TOP_BUILD)/5_1_grt.odb
 	$(call content_stamp,$(TOP_BUILD)/5_1_grt.odb flow/scripts/top_route.tcl,)
 
 $(TOP_BUILD)/fill.stamp: flow-stamps $(TOP_BUILD)/5_route.odb
-	$(call content_stamp,$(TOP_BUILD)/5_route.odb flow/scripts/top_route.tcl,)
+	$(call content_stamp,$(TOP_BUILD)/5_route.odb flow/scripts/top_route.tcl flow/scripts/net_names.tcl,)
 
 $(TOP_BUILD)/final.stamp: flow-stamps $(TOP_BUILD)/6_final.odb
 	$(call content_stamp,$(TOP_BUILD)/6_final.odb flow/scripts/top_final.tcl,)
@@ -173,6 +173,7 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/detail_route.stamp
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/fill.stamp
 	$(call top_route,fill,$(TOP_BUILD)/5_route.odb,6_final)
+	$(call net_names,$@)
 
 # FINAL FILES
 $(TOP_BUILD)/6_final.def: $(TOP_BUILD)/final.stamp
