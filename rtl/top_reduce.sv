@@ -166,8 +166,20 @@ module top_reduce #(
     end
 
     // A beat that finds every slot taken means the ready rule was broken.
+    // It is judged only once the synchronized reset has been low: the
+    // synchronizer's stages start unknown, so the first cycles after power-up
+    // may show it high over state that no reset has cleared. The flag feeds
+    // the assertion alone, and synthesis removes both.
+    logic reset_seen = 1'b0;
+
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (!rst_n) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n && reset_seen) begin
         assert (!(push && !pop[source] && count == 2'(DEPTH)));
       end
     end
