@@ -80,6 +80,21 @@ define head_route
 	mv $@.tmp $@
 endef
 
+# A detailed route that ends with violations keeps its database (the script
+# writes it as .failed), so that the next step and sign-off see them: the
+# count stands in drc_count.txt and is printed, and sign-off's routing and
+# DRC checks fail on the violations. Any other failure stops the flow.
+define head_route_kept
+	@mkdir -p $(HEAD_BUILD)/logs $(HEAD_BUILD)/reports/$(3)
+	rm -f $@.tmp $@.tmp.failed $(HEAD_BUILD)/reports/$(3)/drc_count.txt
+	$(FLOW_ENV) STEP=$(1) INPUT_DB=$(2) SDC_FILE=$(HEAD_SDC) REPORT_DIR=$(HEAD_BUILD)/reports/$(3) OUTPUT_DB=$@.tmp \
+		$(HEAD_OPENROAD) flow/scripts/route.tcl > $(HEAD_BUILD)/logs/$(3).log 2>&1 \
+		|| test -f $@.tmp.failed || { tail -40 $(HEAD_BUILD)/logs/$(3).log; exit 1; }
+	test -f $@.tmp || mv $@.tmp.failed $@.tmp
+	mv $@.tmp $@
+	if [ -f $(HEAD_BUILD)/reports/$(3)/drc_count.txt ]; then cat $(HEAD_BUILD)/reports/$(3)/drc_count.txt; fi
+endef
+
 $(HEAD_BUILD)/5_0_grt.odb: $(HEAD_BUILD)/global_route.stamp
 	$(call head_route,global,$(HEAD_BUILD)/4_cts.odb,5_0_grt)
 	cat $(HEAD_BUILD)/reports/5_0_grt/overflow.txt
@@ -89,11 +104,10 @@ $(HEAD_BUILD)/5_1_grt.odb: $(HEAD_BUILD)/route_repair.stamp
 	cat $(HEAD_BUILD)/reports/5_1_grt/overflow.txt
 
 $(HEAD_BUILD)/5_route.odb: $(HEAD_BUILD)/detail_route.stamp
-	$(call head_route,detail,$(HEAD_BUILD)/5_1_grt.odb,5_route)
-	cat $(HEAD_BUILD)/reports/5_route/drc_count.txt
+	$(call head_route_kept,detail,$(HEAD_BUILD)/5_1_grt.odb,5_route)
 
 $(HEAD_BUILD)/6_final.odb: $(HEAD_BUILD)/final_route.stamp
-	$(call head_route,final,$(HEAD_BUILD)/5_route.odb,6_final)
+	$(call head_route_kept,final,$(HEAD_BUILD)/5_route.odb,6_final)
 	$(call net_names,$@)
 
 # FINAL FILES

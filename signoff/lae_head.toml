@@ -52,3 +52,10 @@ reason = "Scan flip-flops and the eight chains are inserted after synthesis, and
 what = "unread_input"
 names = ["test_mode"]
 reason = "The head has no reset synchronizer to bypass. The port is kept so that the heads and the top share one test interface."
+
+# OUTLINE
+# Frozen with the RTL: the head's outline is 212.256 x 141.480 um.
+[[goal]]
+figure = "die_area_um2"
+min = 30029.5
+max = 30030.5

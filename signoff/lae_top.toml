@@ -149,3 +149,11 @@ reason = "Address, write flag and write data stay unchanged while the request is
 scheme = "qualified"
 from = ["u_regs.core_rdata"]
 reason = "Read data are loaded before the acknowledge rises and held until the request falls, and the ring side takes them only when it sees the synchronized acknowledge."
+
+# OUTLINE
+# Frozen with the RTL: the top's die is 908.784 x 332.100 um, eight heads of
+# 212.256 x 141.480 um in two rows about the spine.
+[[goal]]
+figure = "die_area_um2"
+min = 301806.5
+max = 301807.5

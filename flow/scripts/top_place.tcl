@@ -28,12 +28,16 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
 # ELECTRICAL REPAIR
-# Long spine nets (the pass-through crosses the die) get buffers here. Both
+# Long spine nets (the pass-through crosses the die) get buffers here. The
+# heads' views set no slew or capacitance limit on their pins, so a net
+# between two heads is repaired only for its length: the scan hop from u_head3
+# to u_head4 crosses the die, and unbuffered it reached 3.5 ns of slew and
+# missed setup by 656 ps. Wires longer than 150 um get repeaters. Both
 # modes hold scan_en constant, so repair would leave its 7,800 loads on one
 # net. It is released for this repair only and then held at 0 again.
 unset_case_analysis [get_ports scan_en]
 set_input_delay -clock clk 0 [get_ports scan_en]
-repair_design
+repair_design -max_wire_length 150
 unset_input_delay -clock clk [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
