@@ -94,3 +94,36 @@ One row a run that decided something. Setup figures are at SS with 5% OCV and th
      - -
      - die 230,155 (placeholder heads)
      - top_floorplan.rst
+   * - head routing
+     - head
+     - 1fb34a4
+     - global route; detailed route not converged
+     - +67.5 (estimated)
+     - 0
+     - +5.6 SS and FF in one session (estimated)
+     - 0
+     - 11 at the 37th iteration (not finished)
+     - die 30,030
+     - head_route.rst
+   * - full sign-off, head at global route
+     - head
+     - e57d55e
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - -
+     - no GDS
+     - die 30,030, cells 8,299 um2
+     - signoff_head_global_route.rst
+   * - top with early head views
+     - top
+     - e57d55e
+     - global route
+     - see record
+     - see record
+     - see record
+     - 0
+     - -
+     - die 301,807
+     - top_early_views.rst

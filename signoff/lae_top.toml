@@ -5,6 +5,9 @@ design = "designs/lae_top.json"
 # -D stage=3_place and --only.
 [vars]
 stage = "6_final"
+# The head's views and layout, as the head's flow writes them. An early top
+# may be judged against other views with -D head=FOLDER.
+head = "build/lae_head"
 
 [files]
 synth = "build/lae_top/1_synth.v"
@@ -100,9 +103,9 @@ name = "fakeram7_256x32"
 
 [[macro]]
 name = "lae_head"
-lef = "build/lae_head/lae_head.lef"
-gds = "build/lae_head/6_final.gds"
-lib = { slow = "build/lae_head/lae_head_slow.lib", typical = "build/lae_head/lae_head_typical.lib", fast = "build/lae_head/lae_head_fast.lib" }
+lef = "$head/lae_head.lef"
+gds = "$head/6_final.gds"
+lib = { slow = "$head/lae_head_slow.lib", typical = "$head/lae_head_typical.lib", fast = "$head/lae_head_fast.lib" }
 
 # SCAN
 [[inserted]]

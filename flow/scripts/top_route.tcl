@@ -26,8 +26,8 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # overflow stops the flow, with the congested places listed.
 proc route_globally {report} {
   global report_dir
-  tee -file $report_dir/$report.log {global_route -allow_congestion -congestion_iterations 50 -verbose \
-    -congestion_report_file $report_dir/$report.rpt}
+  tee -file $report_dir/$report.log [list global_route -allow_congestion -congestion_iterations 50 -verbose \
+    -congestion_report_file $report_dir/$report.rpt]
   set overflow ""
   set source [open $report_dir/$report.log]
   while {[gets $source line] >= 0} {

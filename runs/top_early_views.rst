@@ -1,0 +1,59 @@
+Top with the head's early views
+===============================
+
+Run: the top's flow from floorplan on (``make build/lae_top/5_route.odb`` with ``TOP_HEAD_LEF``, ``TOP_HEAD_LIBS`` and ``TOP_THREADS=8`` set on the command line), at commits d11119e to e57d55e, while the head was still in detailed routing. Figures are the tools' own lines from build/lae_top/logs.
+
+Early head views
+----------------
+
+The head's abstract was written from its clock-tree database (``write_abstract_lef -bloat_occupied_layers``), and its slow, typical and fast timing views from its global-route database with estimated parasitics, one corner a session, from the functional SDC without the clock port's driving cell, by a scratch script beside the build. The abstract has the routed head's outline and pins, since both are fixed at the head's floorplan. ``make`` builds the top from the head's final views, so this run is not what ``make`` reproduces; it was made to find the top's own faults before the head is routed. The slow view gives the head's clock tree as::
+
+    head insertion delay: 488.2 ps at the slow corner
+
+Floorplan
+---------
+
+With the head's real outline the top grows from 787.8 x 292.1 um (placeholder heads) to::
+
+    outline: die 908.784 x 332.100 um, 301807 um2; heads 212.256 x 141.480 um; channels 11.952 um (edges 11.952 um), spine 48.06 um
+
+Placement
+---------
+
+The first placement with the views read -563.6 ps of setup slack. The worst paths were the scan hops between heads: ``u_head3/scan_out[2]`` to ``u_head4/scan_in[2]`` crosses the die from the east end of the upper row to the west end of the lower one, and was left unbuffered (3,540 ps of slew, 1,164 ps of wire), since the head's view sets no slew or capacitance limit on its pins and ``repair_design`` saw nothing to mend. The top's placement now repairs every wire longer than 150 um (commit e57d55e)::
+
+    vt share: SLVT 1511 of 48148 cells, 3.1%, LVT 21352, RVT 25285
+    worst slack max 20.649
+    tns max 0.000
+
+Scan
+----
+
+With the net from ``u_head7.scan_out[k]`` renamed, the placed netlist keeps the top's flops in chains 0 to 7 (``.SI(u_head7_scan_out_0)`` on the first top flop of chain 0)::
+
+    scan: chain 0 has 885 flops, ends on u_egress/g_segment\[1\].value\[18\]$_DFF_P_
+    scan: chain 8 has 286 flops, ends on u_passthru/west_stage\[22\]$_DFF_P_
+    scan: chain 9 has 290 flops, ends on u_passthru/west_stage\[18\]$_DFF_P_
+    scan: chain 10 has 103 flops, ends on u_reset/u_ring_sync/stage2$_DFF_P_
+
+Clock tree
+----------
+
+The heads' branch leads the spine's registers by the head's insertion delay (design-review case R15)::
+
+    clock balance: 4 delay stages, head pins at 487.7 ps, core registers at 986.2 ps, offset -10.3 ps
+    after repair:
+    worst slack max 0.81
+    worst slack min -4.77
+
+Global route
+------------
+
+::
+
+    Total         15500852       1709913           11.03%             0 /  0 /  0
+    before repair:
+    worst slack max -94.69
+    worst slack min -65.84
+    tns max -2130.76
+    tns min -99275.91
