@@ -119,7 +119,7 @@ reason = "The top's own scan flip-flops and chains 8 to 10 are inserted after sy
 [[crossing]]
 scheme = "other"
 modes = ["shift"]
-from = ["rst_n", "ring_rst_n"]
+from = ["rst_n"]
 reason = "test_mode bypasses both reset synchronizers, so that the tester controls reset during capture."
 
 [[crossing]]
@@ -145,8 +145,8 @@ reason = "The core's synchronized reset, through two ring_clk stages in u_reset.
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.held_addr", "u_ring.held_write", "u_ring.held_data"]
-reason = "Address, write flag and write data stay unchanged while the request is high, and the core takes them only on an access that the synchronized request starts."
+from = ["u_ring.ring_addr", "u_ring.ring_write", "u_ring.held_data"]
+reason = "Address, write flag and write data stay unchanged while the request is high, and the core takes them only on an access that the synchronized request starts. The address and write-flag registers (held_addr and held_write in the RTL) take the names of the ring stop's output ports ring_addr and ring_write, which they drive, in the synthesized netlist."
 
 [[crossing]]
 scheme = "qualified"
