@@ -266,8 +266,20 @@ module head_sequencer #(
 
   assign state_enable = state_read | state_write;
 
+  // No state memory is read and written in one cycle. Judged only once reset
+  // has been seen: the registers start unknown, and the head's reset comes
+  // through the top's synchronizer, whose stages start unknown too. The flag
+  // feeds the assertion alone, and synthesis removes both.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && reset_seen) begin
       assert (!(state_read[0] && state_write[0]));
       assert (!(state_read[1] && state_write[1]));
       assert (!(state_read[2] && state_write[2]));

@@ -102,7 +102,7 @@ One row a run that decided something. Setup figures are at SS with 5% OCV and th
      - 0
      - +5.6 SS and FF in one session (estimated)
      - 0
-     - 11 at the 37th iteration (not finished)
+     - 11 from the 35th to the 42nd iteration (stopped)
      - die 30,030
      - head_route.rst
    * - full sign-off, head at global route

@@ -52,3 +52,13 @@ The scan stitching moves each ``scan_out`` port onto the last flop of its chain,
     PASS  gatesim      20 of 20 items passed, 366 s
 
 The same run found that the top's full-buffer assertion in ``top_reduce`` fired from random start states before the synchronized reset had been low; it now waits for that reset (commit d11119e).
+
+Detailed route
+--------------
+
+Decap and filler cells of every Vt fill the free sites first (``[INFO DPL-0001] Placed 69965 filler instances.``), then ``detailed_route`` runs to at most 64 iterations on M1 to M5 (M1 for pin access only). The violations after each iteration, from the log::
+
+    37151 10904 9668 2397 1231 821 642 588 560 541 392 329 196 128 89 81 81 81 60 45
+    44 44 34 34 33 36 20 20 14 14 14 14 12 12 12 11 11 11 11 11 11 11 11
+
+The later iterations took about 2.5 minutes each on mostly one core. With 11 violations from the 35th to the 42nd iteration and 22 iterations left, the route was stopped at the start of the 43rd, so that the session's other runs had the machine; a stopped route writes no report, so where the 11 lie is not known. An earlier route of the same head, with the lower SRAM of each stack one pitch higher, ended at 64 iterations with two M4 spacing violations at the pins of ``u_act1`` and ``u_decay``, which the floorplan now avoids. Open: find the 11 (a route to the same iteration with ``-output_drc`` written at each stage, or a shorter ``-droute_end_iter``), and mend their cause before the next full route.
