@@ -127,3 +127,14 @@ One row a run that decided something. Setup figures are at SS with 5% OCV and th
      - -
      - die 301,807
      - top_early_views.rst
+   * - full sign-off, top at the clock tree
+     - top
+     - 0a218e9
+     - clock tree
+     - not timed
+     - not timed
+     - not timed
+     - -
+     - no GDS
+     - die 301,807, cells 9,144 um2 outside the heads
+     - signoff_top_clock_tree.rst
