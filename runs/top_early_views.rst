@@ -36,6 +36,17 @@ With the net from ``u_head7.scan_out[k]`` renamed, the placed netlist keeps the 
     scan: chain 9 has 290 flops, ends on u_passthru/west_stage\[18\]$_DFF_P_
     scan: chain 10 has 103 flops, ends on u_reset/u_ring_sync/stage2$_DFF_P_
 
+``make scan-shift-top SCAN_TOP_NETLISTS="build/lae_top/3_place.v build/scratch/lae_head_5_1_grt_named.v"`` shifted every chain through the placed top and eight copies of the head's global-route netlist (with its port-named nets renamed as in run *Head routing*); chains 0 to 7 now hold the head's 1,000 flops of each of the eight heads and the top's own::
+
+    chain 0: 8885 flops, 8903 bits out after 8885 cycles, inverted, all as shifted in
+    chain 7: 8886 flops, 8902 bits out after 8886 cycles, not inverted, all as shifted in
+    chain 8: 286 flops, 17502 bits out after 286 cycles, not inverted, all as shifted in
+    chain 9: 290 flops, 17498 bits out after 290 cycles, not inverted, all as shifted in
+    chain 10: 103 flops, 17685 bits out after 103 cycles, inverted, all as shifted in
+    scan_shift: build 925 s, shift 2 s
+
+Chains 1 to 6 gave the same line as chain 0.
+
 Clock tree
 ----------
 
