@@ -120,10 +120,10 @@ One row a run that decided something. Setup figures are at SS with 5% OCV and th
      - top
      - e57d55e
      - global route
-     - see record
-     - see record
-     - see record
-     - 0
+     - -10.6 (estimated)
+     - -55.7
+     - +1.0 SS and FF in one session (estimated)
+     - 0 first route, 4 gcells after repair
      - -
      - die 301,807
      - top_early_views.rst

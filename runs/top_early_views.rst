@@ -68,3 +68,26 @@ Global route
     worst slack min -65.84
     tns max -2130.76
     tns min -99275.91
+
+The first route, after its report path was mended (commit 0a218e9), and the repair::
+
+    [INFO RSZ-0046] Found 3340 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 4 hold buffers.
+    vt share: SLVT 1573 of 58344 cells, 2.7%, LVT 24185, RVT 32586
+    after repair:
+    worst slack max -10.62
+    worst slack min 0.96
+    tns max -55.70
+    tns min 0.00
+    global route overflow 0
+
+Four buffers cleared the hold misses: they sat on a few nets of high fanout from the heads' result ports into the reduction buffers. Setup is 10.6 ps short (TNS -55.7 ps) with estimated parasitics; the worst endpoint after the setup repair was ``u_head7/cmd_valid``.
+
+The overflow line counts the first route only. The incremental route after repair left four gcells congested, side by side at x = 188.7 to 191.0 um, y = 149.3 um, on the edge of the spine over the pins of the lower row's first head (build/lae_top/reports/5_1_grt/congestion.rpt). The top's route script does not yet count these, as the head's does; until it does, the top's global route is not clean, and detailed routing was not started.
+
+Open from this run
+------------------
+
+- Count the congestion after repair at the top, and spread the lower row's pin access at x = 189 to 191 um.
+- Setup of the top against the heads: -10.6 ps at global route.
+- Build the top from the head's final views once they exist; the early views stand in here.
