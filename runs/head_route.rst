@@ -62,3 +62,5 @@ Decap and filler cells of every Vt fill the free sites first (``[INFO DPL-0001] 
     44 44 34 34 33 36 20 20 14 14 14 14 12 12 12 11 11 11 11 11 11 11 11
 
 The later iterations took about 2.5 minutes each on mostly one core. With 11 violations from the 35th to the 42nd iteration and 22 iterations left, the route was stopped at the start of the 43rd, so that the session's other runs had the machine; a stopped route writes no report, so where the 11 lie is not known. An earlier route of the same head, with the lower SRAM of each stack one pitch higher, ended at 64 iterations with two M4 spacing violations at the pins of ``u_act1`` and ``u_decay``, which the floorplan now avoids. Open: find the 11 (a route to the same iteration with ``-output_drc`` written at each stage, or a shorter ``-droute_end_iter``), and mend their cause before the next full route.
+
+After the head's RTL changed in commit eb78a22 (an assertion only), the head was synthesized again: 54,595 cells against 54,602 for the netlist that this layout was built from, with different net numbering, so the synthesized netlist is not the same file and ``make`` rebuilds the head's layout from its floorplan. The figures above belong to the earlier netlist.
