@@ -6,6 +6,11 @@ HEAD_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(FLOW_PLATFORM)/lef/$(macro).lef)
 
+# Detailed routing runs at 12 threads, the rest of the head at 8 (HEAD_THREADS).
+# A run repeats exactly only at the same count.
+HEAD_ROUTE_THREADS := 12
+HEAD_ROUTE_SETUP = $(HEAD_SDC) flow/scripts/corners.tcl flow/scripts/clock_tree.tcl flow/scripts/route_setup.tcl
+
 HEAD_VIEWS := $(HEAD_BUILD)/lae_head.lef $(HEAD_VIEW_CORNERS:%=$(HEAD_BUILD)/lae_head_%.lib)
 
 .PHONY: cts-head route-head final-head views-head
@@ -15,7 +20,7 @@ route-head: $(HEAD_BUILD)/5_route.odb $(HEAD_BUILD)/reports/5_1_grt/timing.txt
 final-head: $(HEAD_BUILD)/6_final.gds $(HEAD_BUILD)/reports/6_final/timing.txt
 views-head: $(HEAD_VIEWS)
 
-.SECONDARY: $(HEAD_BUILD)/6_final.def $(HEAD_BUILD)/6_final.v $(HEAD_BUILD)/6_final.spef
+.SECONDARY: $(HEAD_BUILD)/5_2_route.odb $(HEAD_BUILD)/6_final.def $(HEAD_BUILD)/6_final.v $(HEAD_BUILD)/6_final.spef
 
 # STAMPS
 $(HEAD_BUILD)/cts.stamp: flow-stamps $(HEAD_BUILD)/3_place.odb
@@ -23,20 +28,22 @@ $(HEAD_BUILD)/cts.stamp: flow-stamps $(HEAD_BUILD)/3_place.odb
 		flow/scripts/corners.tcl flow/scripts/clock_tree.tcl flow/scripts/cts.tcl)
 
 $(HEAD_BUILD)/global_route.stamp: flow-stamps $(HEAD_BUILD)/4_cts.odb
-	$(call content_stamp,$(HEAD_BUILD)/4_cts.odb $(HEAD_SDC) flow/scripts/corners.tcl flow/scripts/clock_tree.tcl \
-		flow/scripts/route.tcl)
+	$(call content_stamp,$(HEAD_BUILD)/4_cts.odb $(HEAD_ROUTE_SETUP) flow/scripts/route_global.tcl)
 
 $(HEAD_BUILD)/route_repair.stamp: flow-stamps $(HEAD_BUILD)/5_0_grt.odb
-	$(call content_stamp,$(HEAD_BUILD)/5_0_grt.odb $(HEAD_SDC) flow/scripts/corners.tcl flow/scripts/clock_tree.tcl \
-		flow/scripts/route.tcl)
+	$(call content_stamp,$(HEAD_BUILD)/5_0_grt.odb $(HEAD_ROUTE_SETUP) flow/scripts/route_repair.tcl)
 
 $(HEAD_BUILD)/detail_route.stamp: flow-stamps $(HEAD_BUILD)/5_1_grt.odb
-	$(call content_stamp,$(HEAD_BUILD)/5_1_grt.odb flow/scripts/corners.tcl flow/scripts/clock_tree.tcl \
-		flow/scripts/route.tcl)
+	$(call content_stamp,$(HEAD_BUILD)/5_1_grt.odb $(HEAD_ROUTE_SETUP) flow/scripts/route_detail_procs.tcl \
+		flow/scripts/route_detail.tcl,$(HEAD_ROUTE_THREADS))
+
+$(HEAD_BUILD)/drc_repair.stamp: flow-stamps $(HEAD_BUILD)/5_2_route.odb $(HEAD_BUILD)/reports/5_2_route/drc.rpt
+	$(call content_stamp,$(HEAD_BUILD)/5_2_route.odb $(HEAD_BUILD)/reports/5_2_route/drc.rpt $(HEAD_ROUTE_SETUP) \
+		flow/scripts/route_detail_procs.tcl flow/scripts/route_drc_repair.tcl,$(HEAD_ROUTE_THREADS))
 
 $(HEAD_BUILD)/final_route.stamp: flow-stamps $(HEAD_BUILD)/5_route.odb
-	$(call content_stamp,$(HEAD_BUILD)/5_route.odb flow/scripts/corners.tcl flow/scripts/clock_tree.tcl \
-		flow/scripts/route.tcl flow/scripts/net_names.tcl)
+	$(call content_stamp,$(HEAD_BUILD)/5_route.odb $(HEAD_ROUTE_SETUP) flow/scripts/route_detail_procs.tcl \
+		flow/scripts/route_final.tcl flow/scripts/net_names.tcl,$(HEAD_ROUTE_THREADS))
 
 $(HEAD_BUILD)/final.stamp: flow-stamps $(HEAD_BUILD)/6_final.odb
 	$(call content_stamp,$(HEAD_BUILD)/6_final.odb $(HEAD_KLAYOUT_TECH) $(HEAD_GDS_LIBRARIES) \
@@ -71,40 +78,48 @@ define net_names
 endef
 
 # ROUTING
-# One script in three steps, each from the database of the step before.
+# A script for each step, each from the database of the step before.
 define head_route
 	@mkdir -p $(HEAD_BUILD)/logs $(HEAD_BUILD)/reports/$(3)
-	$(FLOW_ENV) STEP=$(1) INPUT_DB=$(2) SDC_FILE=$(HEAD_SDC) REPORT_DIR=$(HEAD_BUILD)/reports/$(3) OUTPUT_DB=$@.tmp \
-		$(HEAD_OPENROAD) flow/scripts/route.tcl > $(HEAD_BUILD)/logs/$(3).log 2>&1 \
-		|| { tail -40 $(HEAD_BUILD)/logs/$(3).log; exit 1; }
+	$(FLOW_ENV) INPUT_DB=$(2) SDC_FILE=$(HEAD_SDC) REPORT_DIR=$(HEAD_BUILD)/reports/$(3) OUTPUT_DB=$@.tmp \
+		openroad -exit -no_init -no_splash -threads $(4) flow/scripts/route_$(1).tcl \
+		> $(HEAD_BUILD)/logs/$(3).log 2>&1 || { tail -40 $(HEAD_BUILD)/logs/$(3).log; exit 1; }
 	mv $@.tmp $@
 endef
 
-# A detailed route that ends with violations keeps its database (the script
-# writes it as .failed), so that the next step and sign-off see them: the
-# count stands in drc_count.txt and is printed, and sign-off's routing and
-# DRC checks fail on the violations. Any other failure stops the flow.
+# A step that ends with detailed-route violations keeps its database (the
+# script writes it as .failed), so that the next step and sign-off see them:
+# the count stands in drc_count.txt and is printed, and sign-off's routing
+# and DRC checks fail on the violations. Any other failure stops the flow.
 define head_route_kept
 	@mkdir -p $(HEAD_BUILD)/logs $(HEAD_BUILD)/reports/$(3)
 	rm -f $@.tmp $@.tmp.failed $(HEAD_BUILD)/reports/$(3)/drc_count.txt
-	$(FLOW_ENV) STEP=$(1) INPUT_DB=$(2) SDC_FILE=$(HEAD_SDC) REPORT_DIR=$(HEAD_BUILD)/reports/$(3) OUTPUT_DB=$@.tmp \
-		$(HEAD_OPENROAD) flow/scripts/route.tcl > $(HEAD_BUILD)/logs/$(3).log 2>&1 \
-		|| test -f $@.tmp.failed || { tail -40 $(HEAD_BUILD)/logs/$(3).log; exit 1; }
+	$(FLOW_ENV) INPUT_DB=$(2) SDC_FILE=$(HEAD_SDC) REPORT_DIR=$(HEAD_BUILD)/reports/$(3) OUTPUT_DB=$@.tmp $(4) \
+		openroad -exit -no_init -no_splash -threads $(HEAD_ROUTE_THREADS) flow/scripts/route_$(1).tcl \
+		> $(HEAD_BUILD)/logs/$(3).log 2>&1 || test -f $@.tmp.failed || { tail -40 $(HEAD_BUILD)/logs/$(3).log; exit 1; }
 	test -f $@.tmp || mv $@.tmp.failed $@.tmp
 	mv $@.tmp $@
 	if [ -f $(HEAD_BUILD)/reports/$(3)/drc_count.txt ]; then cat $(HEAD_BUILD)/reports/$(3)/drc_count.txt; fi
 endef
 
 $(HEAD_BUILD)/5_0_grt.odb: $(HEAD_BUILD)/global_route.stamp
-	$(call head_route,global,$(HEAD_BUILD)/4_cts.odb,5_0_grt)
+	$(call head_route,global,$(HEAD_BUILD)/4_cts.odb,5_0_grt,$(HEAD_THREADS))
 	cat $(HEAD_BUILD)/reports/5_0_grt/overflow.txt
 
 $(HEAD_BUILD)/5_1_grt.odb: $(HEAD_BUILD)/route_repair.stamp
-	$(call head_route,repair,$(HEAD_BUILD)/5_0_grt.odb,5_1_grt)
+	$(call head_route,repair,$(HEAD_BUILD)/5_0_grt.odb,5_1_grt,$(HEAD_THREADS))
 	cat $(HEAD_BUILD)/reports/5_1_grt/overflow.txt
 
-$(HEAD_BUILD)/5_route.odb: $(HEAD_BUILD)/detail_route.stamp
-	$(call head_route_kept,detail,$(HEAD_BUILD)/5_1_grt.odb,5_route)
+# The detailed route leaves its violations to the repair step.
+$(HEAD_BUILD)/5_2_route.odb: $(HEAD_BUILD)/detail_route.stamp
+	$(call head_route,detail,$(HEAD_BUILD)/5_1_grt.odb,5_2_route,$(HEAD_ROUTE_THREADS))
+	cat $(HEAD_BUILD)/reports/5_2_route/drc_count.txt
+
+$(HEAD_BUILD)/reports/5_2_route/drc.rpt: $(HEAD_BUILD)/5_2_route.odb
+	test -f $@
+
+$(HEAD_BUILD)/5_route.odb: $(HEAD_BUILD)/drc_repair.stamp
+	$(call head_route_kept,drc_repair,$(HEAD_BUILD)/5_2_route.odb,5_route,INPUT_DRC=$(HEAD_BUILD)/reports/5_2_route/drc.rpt)
 
 $(HEAD_BUILD)/6_final.odb: $(HEAD_BUILD)/final_route.stamp
 	$(call head_route_kept,final,$(HEAD_BUILD)/5_route.odb,6_final)

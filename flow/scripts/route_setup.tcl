@@ -1,0 +1,77 @@
+# Routing of the head: the session that each step starts from. Each step is
+# a script of its own (route_global, route_repair, route_detail,
+# route_drc_repair, route_final), so that editing one reruns only that step
+# and those after it.
+source $::env(FLOW_SCRIPTS)/corners.tcl
+source $::env(FLOW_SCRIPTS)/clock_tree.tcl
+
+read_corner_libraries {slow fast}
+read_db $::env(INPUT_DB)
+set_flow_rules
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+
+# ROUTING LAYERS
+# M1 carries only the cells' pins, and M5 is the head's top layer. Clock nets
+# take M4 and M5, whose resistance the tree was built for. With M3, which has
+# twice M5's resistance, the global route spread the registers' clock
+# arrivals to 142 ps and their slew to 93 ps at the slow corner. The band
+# under the SRAMs has only M2 and M4 across it, and the traffic between its
+# west and east halves overflowed both by 10% at the platform's 25% derate.
+# M4 holds no cell pins, so it keeps 5% only: at 10%, the route after the
+# skew trim's thousand clock nets left three gcells of M4 one track over in
+# the middle of the lane band.
+set_routing_layers -signal M2-M5 -clock M4-M5
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M4 0.05
+
+# Global routing with the overflow counted from the router's own table. Any
+# overflow stops the flow, with the congested places listed.
+proc route_globally {report} {
+  global report_dir
+  tee -file $report_dir/$report.log [list global_route -allow_congestion -congestion_iterations 50 -verbose \
+    -congestion_report_file $report_dir/$report.rpt]
+  set overflow ""
+  set source [open $report_dir/$report.log]
+  while {[gets $source line] >= 0} {
+    if {[regexp {^Total\s+\d+\s+\d+\s+[-\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
+      set overflow $total
+    }
+  }
+  close $source
+  if {$overflow eq ""} {
+    error "no overflow total found in $report_dir/$report.log"
+  }
+  return $overflow
+}
+
+# Gcells over capacity in a congestion report, for the incremental route,
+# which prints no table
+proc count_markers {report} {
+  set count 0
+  if {[file exists $report]} {
+    set source [open $report]
+    while {[gets $source line] >= 0} {
+      if {[string match "violation type:*" $line]} {
+        incr count
+      }
+    }
+    close $source
+  }
+  return $count
+}
+
+proc write_overflow {overflow} {
+  global report_dir
+  set file [open $report_dir/overflow.txt w]
+  puts $file "global route overflow $overflow"
+  close $file
+  if {$overflow ne "0"} {
+    puts "global route: $overflow overflow, congested places in $report_dir/congestion*.rpt"
+    exit 1
+  }
+}
