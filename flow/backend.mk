@@ -182,3 +182,31 @@ $(HEAD_BUILD)/reports/%/timing.txt: $(HEAD_BUILD)/reports/%/timing.stamp
 	cat $@
 
 $(HEAD_BUILD)/reports/6_final/timing.stamp: $(HEAD_BUILD)/6_final.spef
+
+# EARLY VIEWS
+# For a top built before the head is routed (make ... TOP_HEAD_VIEWS=early):
+# the abstract from the clock-tree database, the timing models from the
+# global-route database, one corner a session.
+HEAD_EARLY := $(HEAD_BUILD)/early
+
+.PHONY: views-head-early
+views-head-early: $(HEAD_EARLY)/lae_head.lef $(HEAD_VIEW_CORNERS:%=$(HEAD_EARLY)/lae_head_%.lib)
+
+$(HEAD_EARLY)/abstract.stamp: flow-stamps $(HEAD_BUILD)/4_cts.odb
+	$(call content_stamp,$(HEAD_BUILD)/4_cts.odb flow/scripts/corners.tcl flow/scripts/views_early.tcl)
+
+$(HEAD_EARLY)/timing.stamp: flow-stamps $(HEAD_BUILD)/5_1_grt.odb
+	$(call content_stamp,$(HEAD_BUILD)/5_1_grt.odb $(HEAD_SDC) flow/scripts/corners.tcl flow/scripts/views_early.tcl)
+
+$(HEAD_EARLY)/lae_head.lef: $(HEAD_EARLY)/abstract.stamp
+	$(FLOW_ENV) INPUT_DB=$(HEAD_BUILD)/4_cts.odb OUTPUT_LEF=$@.tmp \
+		$(HEAD_OPENROAD) flow/scripts/views_early.tcl > $(HEAD_EARLY)/abstract.log 2>&1 \
+		|| { tail -30 $(HEAD_EARLY)/abstract.log; exit 1; }
+	mv $@.tmp $@
+
+$(HEAD_EARLY)/lae_head_%.lib: $(HEAD_EARLY)/timing.stamp
+	$(FLOW_ENV) CORNER=$* INPUT_DB=$(HEAD_BUILD)/5_1_grt.odb SDC_FILE=$(HEAD_SDC) \
+		VIEW_SDC=$(HEAD_EARLY)/lae_head.views.$*.sdc OUTPUT_LIB=$@.tmp \
+		$(HEAD_OPENROAD) flow/scripts/views_early.tcl > $(HEAD_EARLY)/views_$*.log 2>&1 \
+		|| { tail -30 $(HEAD_EARLY)/views_$*.log; exit 1; }
+	mv $@.tmp $@

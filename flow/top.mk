@@ -6,14 +6,17 @@ TOP_THREADS ?= 4
 TOP_OPENROAD = openroad -exit -no_init -no_splash -threads $(TOP_THREADS)
 
 # The head's own abstract once its flow has written it, else a placeholder of
-# the planned outline.
-HEAD_ABSTRACT := $(BUILD)/lae_head/lae_head.lef
+# the planned outline. With TOP_HEAD_VIEWS=early, the head's early views
+# (make views-head-early) stand in for the final ones.
+TOP_HEAD_VIEWS ?= final
+HEAD_VIEW_DIR := $(if $(filter early,$(TOP_HEAD_VIEWS)),$(BUILD)/lae_head/early,$(BUILD)/lae_head)
+HEAD_ABSTRACT := $(HEAD_VIEW_DIR)/lae_head.lef
 HEAD_PLACEHOLDER := $(TOP_BUILD)/lae_head.placeholder.lef
 TOP_HEAD_LEF ?= $(if $(wildcard $(HEAD_ABSTRACT)),$(HEAD_ABSTRACT),$(HEAD_PLACEHOLDER))
 
 # The head's timing views come with its abstract. The placeholder has none.
-HEAD_VIEW_SLOW := $(BUILD)/lae_head/lae_head_slow.lib
-HEAD_VIEW_FAST := $(BUILD)/lae_head/lae_head_fast.lib
+HEAD_VIEW_SLOW := $(HEAD_VIEW_DIR)/lae_head_slow.lib
+HEAD_VIEW_FAST := $(HEAD_VIEW_DIR)/lae_head_fast.lib
 TOP_HEAD_LIBS ?= $(if $(wildcard $(HEAD_ABSTRACT)),$(HEAD_VIEW_SLOW) $(HEAD_VIEW_FAST))
 TOP_HEAD_LIB_SLOW = $(word 1,$(TOP_HEAD_LIBS))
 TOP_HEAD_LIB_FAST = $(word 2,$(TOP_HEAD_LIBS))
@@ -41,7 +44,7 @@ cts-top: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/reports/4_cts/timing.txt
 route-top: $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/reports/5_1_grt/timing.txt
 final-top: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/reports/6_final/timing.txt
 
-.SECONDARY: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef
+.SECONDARY: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef
 
 $(HEAD_PLACEHOLDER): flow/scripts/top_placeholder_head.tcl
 	@mkdir -p $(@D)
@@ -122,15 +125,23 @@ $(TOP_BUILD)/cts.stamp: flow-stamps $(TOP_BUILD)/3_place.odb
 	$(call content_stamp,$(TOP_BUILD)/3_place.odb $(TOP_SDC) $(TOP_HEAD_LIBS) flow/scripts/corners.tcl \
 		flow/scripts/top_vt.tcl flow/scripts/top_cts.tcl,)
 
+TOP_ROUTE_SETUP = $(TOP_SDC) $(TOP_HEAD_LIBS) flow/scripts/corners.tcl flow/scripts/top_vt.tcl \
+	flow/scripts/top_route_setup.tcl
+
 $(TOP_BUILD)/global_route.stamp: flow-stamps $(TOP_BUILD)/4_cts.odb
-	$(call content_stamp,$(TOP_BUILD)/4_cts.odb $(TOP_SDC) $(TOP_HEAD_LIBS) flow/scripts/corners.tcl \
-		flow/scripts/top_vt.tcl flow/scripts/top_route.tcl,)
+	$(call content_stamp,$(TOP_BUILD)/4_cts.odb $(TOP_ROUTE_SETUP) flow/scripts/top_route_global.tcl,)
 
 $(TOP_BUILD)/detail_route.stamp: flow-stamps $(TOP_BUILD)/5_1_grt.odb
-	$(call content_stamp,$(TOP_BUILD)/5_1_grt.odb flow/scripts/top_route.tcl,)
+	$(call content_stamp,$(TOP_BUILD)/5_1_grt.odb $(TOP_ROUTE_SETUP) flow/scripts/route_detail_procs.tcl \
+		flow/scripts/top_route_detail.tcl,)
+
+$(TOP_BUILD)/drc_repair.stamp: flow-stamps $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/reports/5_2_route/drc.rpt
+	$(call content_stamp,$(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/reports/5_2_route/drc.rpt $(TOP_ROUTE_SETUP) \
+		flow/scripts/route_detail_procs.tcl flow/scripts/top_route_drc_repair.tcl,)
 
 $(TOP_BUILD)/fill.stamp: flow-stamps $(TOP_BUILD)/5_route.odb
-	$(call content_stamp,$(TOP_BUILD)/5_route.odb flow/scripts/top_route.tcl flow/scripts/net_names.tcl,)
+	$(call content_stamp,$(TOP_BUILD)/5_route.odb $(TOP_ROUTE_SETUP) flow/scripts/top_route_fill.tcl \
+		flow/scripts/net_names.tcl,)
 
 $(TOP_BUILD)/final.stamp: flow-stamps $(TOP_BUILD)/6_final.odb
 	$(call content_stamp,$(TOP_BUILD)/6_final.odb flow/scripts/top_final.tcl,)
@@ -154,12 +165,15 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.stamp
 	mv $@.tmp $@
 
 # ROUTING
-# One script in three steps, each from the database of the step before.
+# A script for each step, each from the database of the step before. The
+# DRC repair keeps its database with any violations left (the script writes
+# it as .failed), so that sign-off sees them.
 define top_route
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports/$(3)
-	$(TOP_ENV) $(TOP_LIB_ENV) STEP=$(1) INPUT_DB=$(2) REPORT_DIR=$(TOP_BUILD)/reports/$(3) OUTPUT_DB=$@.tmp \
-		$(TOP_OPENROAD) flow/scripts/top_route.tcl > $(TOP_BUILD)/logs/$(3).log 2>&1 \
-		|| { tail -40 $(TOP_BUILD)/logs/$(3).log; exit 1; }
+	$(TOP_ENV) $(TOP_LIB_ENV) INPUT_DB=$(2) REPORT_DIR=$(TOP_BUILD)/reports/$(3) OUTPUT_DB=$@.tmp $(4) \
+		$(TOP_OPENROAD) flow/scripts/top_route_$(1).tcl > $(TOP_BUILD)/logs/$(3).log 2>&1 \
+		|| test -f $@.tmp.failed || { tail -40 $(TOP_BUILD)/logs/$(3).log; exit 1; }
+	test -f $@.tmp || mv $@.tmp.failed $@.tmp
 	mv $@.tmp $@
 endef
 
@@ -167,8 +181,16 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/global_route.stamp
 	$(call top_route,global,$(TOP_BUILD)/4_cts.odb,5_1_grt)
 	cat $(TOP_BUILD)/reports/5_1_grt/overflow.txt
 
-$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/detail_route.stamp
-	$(call top_route,detail,$(TOP_BUILD)/5_1_grt.odb,5_route)
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/detail_route.stamp
+	$(call top_route,detail,$(TOP_BUILD)/5_1_grt.odb,5_2_route)
+	cat $(TOP_BUILD)/reports/5_2_route/drc_count.txt
+
+$(TOP_BUILD)/reports/5_2_route/drc.rpt: $(TOP_BUILD)/5_2_route.odb
+	test -f $@
+
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/drc_repair.stamp
+	rm -f $@.tmp.failed
+	$(call top_route,drc_repair,$(TOP_BUILD)/5_2_route.odb,5_route,INPUT_DRC=$(TOP_BUILD)/reports/5_2_route/drc.rpt)
 	cat $(TOP_BUILD)/reports/5_route/drc_count.txt
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/fill.stamp
@@ -207,7 +229,7 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/gds.stamp $(TOP_BUILD)/lae_top.lyt
 $(TOP_BUILD)/reports/%/timing.txt: $(TOP_BUILD)/reports/%/timing.stamp
 	@mkdir -p $(TOP_BUILD)/logs
 	for corner in slow typical fast; do \
-		lib=$(if $(TOP_HEAD_LIBS),$(BUILD)/lae_head/lae_head_$$corner.lib); \
+		lib=$(if $(TOP_HEAD_LIBS),$(dir $(TOP_HEAD_LIB_SLOW))lae_head_$$corner.lib); \
 		$(TOP_ENV) CORNER=$$corner STAGE=$* INPUT_DB=$(TOP_BUILD)/$*.odb HEAD_LIB=$$lib \
 			INPUT_SPEF=$(if $(filter 6_final,$*),$(TOP_BUILD)/6_final.spef) REPORT_DIR=$(@D) \
 			$(TOP_OPENROAD) flow/scripts/top_report.tcl > $(TOP_BUILD)/logs/report_$*_$$corner.log 2>&1 \

@@ -1,5 +1,7 @@
-# Head routing: procedures of the steps from detailed routing on (route_detail,
-# route_drc_repair, route_final).
+# Procedures of the routing steps from detailed routing on: the head's
+# route_detail, route_drc_repair and route_final, and the top's
+# top_route_detail and top_route_drc_repair. The fill and cell-place
+# procedures serve the head only; the top fills in its global step.
 
 # DECAP AND FILL
 # Every free site, so that the rows' wells and implants stay continuous.

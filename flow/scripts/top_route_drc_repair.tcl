@@ -1,0 +1,16 @@
+# Top routing, third step: the detailed route's last violations repaired on
+# the routed database, in up to three rounds (route_detail_procs). Ends with
+# no violation, or stops with the database kept as .failed.
+source $::env(FLOW_SCRIPTS)/top_route_setup.tcl
+source $::env(FLOW_SCRIPTS)/route_detail_procs.tcl
+
+file copy -force $::env(INPUT_DRC) $report_dir/drc.rpt
+set violations [llength [read_violations $report_dir/drc.rpt]]
+set violations [repair_violations $violations 3]
+set file [open $report_dir/drc_count.txt w]
+puts $file "detailed route violations $violations"
+close $file
+finish_detail $violations
+
+report_design_area
+write_db $::env(OUTPUT_DB)

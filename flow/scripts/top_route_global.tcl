@@ -1,0 +1,80 @@
+# Top routing, first step: global route, repair with routed wires, Vt
+# recovery, the incremental route after them, and fill.
+source $::env(FLOW_SCRIPTS)/top_route_setup.tcl
+
+proc write_overflow {overflow markers} {
+  global report_dir
+  set file [open $report_dir/overflow.txt w]
+  puts $file "global route overflow $overflow"
+  puts $file "global route congestion markers $markers"
+  close $file
+}
+
+# GLOBAL ROUTE
+# The first route's table must end with no overflow. Its report may still
+# list gcells over capacity in the two-dimensional route; they are counted
+# and written beside the overflow.
+pin_access
+set overflow [route_globally congestion]
+set first_markers [count_markers $report_dir/congestion.rpt]
+write_overflow $overflow "$first_markers in the first route"
+if {$overflow > 0} {
+  puts "global route: $overflow overflow, congested places in $report_dir/congestion.rpt"
+  exit 1
+}
+
+# REPAIR WITH ROUTED WIRES
+estimate_parasitics -global_routing
+report_slack "before repair"
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100
+unset_dont_use [get_lib_cells */HB*_ASAP7*]
+repair_timing -hold -hold_margin 10
+
+# VT RECOVERY
+estimate_parasitics -global_routing
+recover_vt 20 -global_routing
+report_vt_share
+
+# The incremental route prints no table: the gcells over capacity in its
+# report are counted instead, and any stops the flow.
+global_route -start_incremental
+detailed_placement
+file delete $report_dir/congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+set markers [count_markers $report_dir/congestion_repair.rpt]
+write_overflow $overflow "$first_markers in the first route, $markers after repair"
+if {$markers > 0} {
+  puts "global route: $markers gcells over capacity after repair, places in $report_dir/congestion_repair.rpt"
+  exit 1
+}
+global_connect
+
+# ANTENNAS
+# The ASAP7 technology LEF states no antenna rule, so there is nothing to
+# repair. The check runs to show that.
+check_antennas -report_file $report_dir/antennas.log
+
+# DECAP AND FILL
+# Decap is placed before detailed routing, since each has M1 shapes of its
+# own. Its widths cannot close every gap in a row (DPL-0002 on a gap of 163
+# sites), so the plain fillers close the rest in the same call. A gap takes
+# the Vt implant of its neighbours, so every Vt has its own. The one-site
+# filler is among the cells that synthesis may not use, and the placer
+# skips those.
+unset_dont_use [get_lib_cells */FILLERxp5_ASAP7_75t_*]
+set fill_cells {}
+foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach vt {L R SL} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement -prefix DECAP_ $fill_cells
+global_connect
+check_placement
+
+estimate_parasitics -global_routing
+report_slack "after repair"
+
+report_design_area
+write_db $::env(OUTPUT_DB)
