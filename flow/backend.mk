@@ -6,9 +6,10 @@ HEAD_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(FLOW_PLATFORM)/lef/$(macro).lef)
 
-# Detailed routing runs at 12 threads, the rest of the head at 8 (HEAD_THREADS).
+# Detailed routing runs at 8 threads like the rest of the head, beside a top
+# run of 8 on 15 cores.
 # A run repeats exactly only at the same count.
-HEAD_ROUTE_THREADS := 12
+HEAD_ROUTE_THREADS := 8
 HEAD_ROUTE_SETUP = $(HEAD_SDC) flow/scripts/corners.tcl flow/scripts/clock_tree.tcl flow/scripts/route_setup.tcl
 
 HEAD_VIEWS := $(HEAD_BUILD)/lae_head.lef $(HEAD_VIEW_CORNERS:%=$(HEAD_BUILD)/lae_head_%.lib)
