@@ -12,14 +12,28 @@ TOP_HEAD_VIEWS ?= final
 HEAD_VIEW_DIR := $(if $(filter early,$(TOP_HEAD_VIEWS)),$(BUILD)/lae_head/early,$(BUILD)/lae_head)
 HEAD_ABSTRACT := $(HEAD_VIEW_DIR)/lae_head.lef
 HEAD_PLACEHOLDER := $(TOP_BUILD)/lae_head.placeholder.lef
-TOP_HEAD_LEF ?= $(if $(wildcard $(HEAD_ABSTRACT)),$(HEAD_ABSTRACT),$(HEAD_PLACEHOLDER))
+TOP_HEAD_SOURCE_LEF := $(if $(wildcard $(HEAD_ABSTRACT)),$(HEAD_ABSTRACT),$(HEAD_PLACEHOLDER))
 
 # The head's timing views come with its abstract. The placeholder has none.
-HEAD_VIEW_SLOW := $(HEAD_VIEW_DIR)/lae_head_slow.lib
-HEAD_VIEW_FAST := $(HEAD_VIEW_DIR)/lae_head_fast.lib
-TOP_HEAD_LIBS ?= $(if $(wildcard $(HEAD_ABSTRACT)),$(HEAD_VIEW_SLOW) $(HEAD_VIEW_FAST))
+TOP_HEAD_SOURCE_LIBS := $(if $(wildcard $(HEAD_ABSTRACT)),$(foreach corner,slow typical fast,$(HEAD_VIEW_DIR)/lae_head_$(corner).lib))
+
+# The top reads the views from copies of its own, rewritten only when their
+# content changes, so that early and final views with the same content (the
+# abstract) rerun nothing.
+TOP_VIEW_DIR := $(TOP_BUILD)/head_views
+TOP_HEAD_LEF := $(TOP_VIEW_DIR)/lae_head.lef
+TOP_HEAD_LIBS := $(if $(TOP_HEAD_SOURCE_LIBS),$(TOP_VIEW_DIR)/lae_head_slow.lib $(TOP_VIEW_DIR)/lae_head_fast.lib)
+TOP_HEAD_LIB_TYPICAL := $(if $(TOP_HEAD_SOURCE_LIBS),$(TOP_VIEW_DIR)/lae_head_typical.lib)
 TOP_HEAD_LIB_SLOW = $(word 1,$(TOP_HEAD_LIBS))
 TOP_HEAD_LIB_FAST = $(word 2,$(TOP_HEAD_LIBS))
+
+$(TOP_HEAD_LEF): $(TOP_HEAD_SOURCE_LEF) flow-stamps
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || { cp $< $@; echo "top: head abstract from $<"; }
+
+$(TOP_VIEW_DIR)/lae_head_%.lib: $(HEAD_VIEW_DIR)/lae_head_%.lib flow-stamps
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || { cp $< $@; echo "top: head timing view from $<"; }
 
 TOP_ENV = FLOW_SCRIPTS=flow/scripts PLATFORM_DIR=$(FLOW_PLATFORM) SDC_FILE=$(TOP_SDC) \
 	THREADS=$(TOP_THREADS) TOP_BUILD=$(TOP_BUILD)
@@ -60,7 +74,7 @@ $(TOP_BUILD)/global_place.stamp: flow-stamps $(TOP_BUILD)/2_floorplan.odb
 	$(call content_stamp,$(TOP_BUILD)/2_floorplan.odb $(TOP_SDC) flow/scripts/libraries.tcl \
 		flow/scripts/scan.tcl flow/scripts/top_scan.tcl flow/scripts/top_global_place.tcl,)
 
-$(TOP_BUILD)/place.stamp: flow-stamps $(TOP_BUILD)/3_1_global_place.odb
+$(TOP_BUILD)/place.stamp: flow-stamps $(TOP_BUILD)/3_1_global_place.odb $(TOP_HEAD_LIBS)
 	$(call content_stamp,$(TOP_BUILD)/3_1_global_place.odb $(TOP_SDC) $(TOP_HEAD_LIB_SLOW) \
 		flow/scripts/libraries.tcl flow/scripts/top_vt.tcl scripts/slvt_share.tcl \
 		flow/scripts/top_place.tcl flow/scripts/top_picture.tcl,)
@@ -121,35 +135,35 @@ $(TOP_BUILD)/3_congestion.log: $(TOP_BUILD)/congestion.stamp
 # LATER STAGE STAMPS
 TOP_LIB_ENV = HEAD_LIB_SLOW=$(TOP_HEAD_LIB_SLOW) HEAD_LIB_FAST=$(TOP_HEAD_LIB_FAST)
 
-$(TOP_BUILD)/cts.stamp: flow-stamps $(TOP_BUILD)/3_place.odb
+$(TOP_BUILD)/cts.stamp: flow-stamps $(TOP_BUILD)/3_place.odb $(TOP_HEAD_LIBS)
 	$(call content_stamp,$(TOP_BUILD)/3_place.odb $(TOP_SDC) $(TOP_HEAD_LIBS) flow/scripts/corners.tcl \
 		flow/scripts/top_vt.tcl flow/scripts/top_cts.tcl,)
 
 TOP_ROUTE_SETUP = $(TOP_SDC) $(TOP_HEAD_LIBS) flow/scripts/corners.tcl flow/scripts/top_vt.tcl \
 	flow/scripts/top_route_setup.tcl
 
-$(TOP_BUILD)/global_route.stamp: flow-stamps $(TOP_BUILD)/4_cts.odb
+$(TOP_BUILD)/global_route.stamp: flow-stamps $(TOP_BUILD)/4_cts.odb $(TOP_HEAD_LIBS)
 	$(call content_stamp,$(TOP_BUILD)/4_cts.odb $(TOP_ROUTE_SETUP) flow/scripts/top_route_global.tcl,)
 
-$(TOP_BUILD)/detail_route.stamp: flow-stamps $(TOP_BUILD)/5_1_grt.odb
+$(TOP_BUILD)/detail_route.stamp: flow-stamps $(TOP_BUILD)/5_1_grt.odb $(TOP_HEAD_LIBS)
 	$(call content_stamp,$(TOP_BUILD)/5_1_grt.odb $(TOP_ROUTE_SETUP) flow/scripts/route_detail_procs.tcl \
 		flow/scripts/top_route_detail.tcl,)
 
-$(TOP_BUILD)/drc_repair.stamp: flow-stamps $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/reports/5_2_route/drc.rpt
+$(TOP_BUILD)/drc_repair.stamp: flow-stamps $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/reports/5_2_route/drc.rpt $(TOP_HEAD_LIBS)
 	$(call content_stamp,$(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/reports/5_2_route/drc.rpt $(TOP_ROUTE_SETUP) \
 		flow/scripts/route_detail_procs.tcl flow/scripts/top_route_drc_repair.tcl,)
 
-$(TOP_BUILD)/fill.stamp: flow-stamps $(TOP_BUILD)/5_route.odb
+$(TOP_BUILD)/fill.stamp: flow-stamps $(TOP_BUILD)/5_route.odb $(TOP_HEAD_LIBS)
 	$(call content_stamp,$(TOP_BUILD)/5_route.odb $(TOP_ROUTE_SETUP) flow/scripts/top_route_fill.tcl \
 		flow/scripts/net_names.tcl,)
 
 $(TOP_BUILD)/final.stamp: flow-stamps $(TOP_BUILD)/6_final.odb
 	$(call content_stamp,$(TOP_BUILD)/6_final.odb flow/scripts/top_final.tcl,)
 
-$(TOP_BUILD)/gds.stamp: flow-stamps $(TOP_BUILD)/6_final.def
+$(TOP_BUILD)/gds.stamp: flow-stamps $(TOP_BUILD)/6_final.def $(TOP_HEAD_LIBS)
 	$(call content_stamp,$(TOP_BUILD)/6_final.def $(TOP_KLAYOUT_TECH) $(TOP_GDS_LIBRARIES) $(TOP_LEFS),$(TOP_GDS_EMPTY))
 
-$(TOP_BUILD)/reports/%/timing.stamp: flow-stamps $(TOP_BUILD)/%.odb
+$(TOP_BUILD)/reports/%/timing.stamp: flow-stamps $(TOP_BUILD)/%.odb $(TOP_HEAD_LIB_TYPICAL) $(TOP_HEAD_LIBS)
 	$(call content_stamp,$(TOP_BUILD)/$*.odb $(TOP_SDC) $(TOP_HEAD_LIBS) flow/scripts/corners.tcl \
 		flow/scripts/top_report.tcl,)
 

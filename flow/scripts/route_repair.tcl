@@ -39,7 +39,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 report_tns -min
-  }
 
 report_design_area
 write_db $::env(OUTPUT_DB)
