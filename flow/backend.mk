@@ -40,10 +40,10 @@ $(HEAD_BUILD)/detail_route.stamp: flow-stamps $(HEAD_BUILD)/5_1_grt.odb
 
 $(HEAD_BUILD)/drc_repair.stamp: flow-stamps $(HEAD_BUILD)/5_2_route.odb $(HEAD_BUILD)/reports/5_2_route/drc.rpt
 	$(call content_stamp,$(HEAD_BUILD)/5_2_route.odb $(HEAD_BUILD)/reports/5_2_route/drc.rpt $(HEAD_ROUTE_SETUP) \
-		flow/scripts/route_detail_procs.tcl flow/scripts/route_drc_repair.tcl,$(HEAD_ROUTE_THREADS))
+		flow/scripts/route_detail_procs.tcl flow/scripts/route_drc_procs.tcl flow/scripts/route_drc_repair.tcl,$(HEAD_ROUTE_THREADS))
 
 $(HEAD_BUILD)/final_route.stamp: flow-stamps $(HEAD_BUILD)/5_route.odb
-	$(call content_stamp,$(HEAD_BUILD)/5_route.odb $(HEAD_ROUTE_SETUP) flow/scripts/route_detail_procs.tcl \
+	$(call content_stamp,$(HEAD_BUILD)/5_route.odb $(HEAD_ROUTE_SETUP) flow/scripts/route_detail_procs.tcl flow/scripts/route_drc_procs.tcl \
 		flow/scripts/route_final.tcl flow/scripts/net_names.tcl,$(HEAD_ROUTE_THREADS))
 
 $(HEAD_BUILD)/final.stamp: flow-stamps $(HEAD_BUILD)/6_final.odb
@@ -96,6 +96,7 @@ define head_route_kept
 	@mkdir -p $(HEAD_BUILD)/logs $(HEAD_BUILD)/reports/$(3)
 	rm -f $@.tmp $@.tmp.failed $(HEAD_BUILD)/reports/$(3)/drc_count.txt
 	$(FLOW_ENV) INPUT_DB=$(2) SDC_FILE=$(HEAD_SDC) REPORT_DIR=$(HEAD_BUILD)/reports/$(3) OUTPUT_DB=$@.tmp $(4) \
+		LOG_FILE=$(HEAD_BUILD)/logs/$(3).log \
 		openroad -exit -no_init -no_splash -threads $(HEAD_ROUTE_THREADS) flow/scripts/route_$(1).tcl \
 		> $(HEAD_BUILD)/logs/$(3).log 2>&1 || test -f $@.tmp.failed || { tail -40 $(HEAD_BUILD)/logs/$(3).log; exit 1; }
 	test -f $@.tmp || mv $@.tmp.failed $@.tmp

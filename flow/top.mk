@@ -151,7 +151,7 @@ $(TOP_BUILD)/detail_route.stamp: flow-stamps $(TOP_BUILD)/5_1_grt.odb $(TOP_HEAD
 
 $(TOP_BUILD)/drc_repair.stamp: flow-stamps $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/reports/5_2_route/drc.rpt $(TOP_HEAD_LIBS)
 	$(call content_stamp,$(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/reports/5_2_route/drc.rpt $(TOP_ROUTE_SETUP) \
-		flow/scripts/route_detail_procs.tcl flow/scripts/top_route_drc_repair.tcl,)
+		flow/scripts/route_detail_procs.tcl flow/scripts/route_drc_procs.tcl flow/scripts/top_route_drc_repair.tcl,)
 
 $(TOP_BUILD)/fill.stamp: flow-stamps $(TOP_BUILD)/5_route.odb $(TOP_HEAD_LIBS)
 	$(call content_stamp,$(TOP_BUILD)/5_route.odb $(TOP_ROUTE_SETUP) flow/scripts/top_route_fill.tcl \
@@ -185,6 +185,7 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.stamp
 define top_route
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports/$(3)
 	$(TOP_ENV) $(TOP_LIB_ENV) INPUT_DB=$(2) REPORT_DIR=$(TOP_BUILD)/reports/$(3) OUTPUT_DB=$@.tmp $(4) \
+		LOG_FILE=$(TOP_BUILD)/logs/$(3).log \
 		$(TOP_OPENROAD) flow/scripts/top_route_$(1).tcl > $(TOP_BUILD)/logs/$(3).log 2>&1 \
 		|| test -f $@.tmp.failed || { tail -40 $(TOP_BUILD)/logs/$(3).log; exit 1; }
 	test -f $@.tmp || mv $@.tmp.failed $@.tmp

@@ -2,6 +2,7 @@
 # database.
 source $::env(FLOW_SCRIPTS)/route_setup.tcl
 source $::env(FLOW_SCRIPTS)/route_detail_procs.tcl
+source $::env(FLOW_SCRIPTS)/route_drc_procs.tcl
 
 # REPAIR ON EXTRACTED WIRES
 # The global route's estimate left a few paths off by tens of ps. Setup

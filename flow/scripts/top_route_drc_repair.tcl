@@ -3,6 +3,7 @@
 # no violation, or stops with the database kept as .failed.
 source $::env(FLOW_SCRIPTS)/top_route_setup.tcl
 source $::env(FLOW_SCRIPTS)/route_detail_procs.tcl
+source $::env(FLOW_SCRIPTS)/route_drc_procs.tcl
 
 file copy -force $::env(INPUT_DRC) $report_dir/drc.rpt
 set violations [llength [read_violations $report_dir/drc.rpt]]

@@ -1,0 +1,140 @@
+# Procedures of the DRC repair on a routed database (the head's
+# route_drc_repair and route_final, the top's top_route_drc_repair), after
+# route_detail_procs.tcl.
+
+# DRC REPAIR ON THE ROUTED DATABASE
+# The router's last iterations stop improving on a few tiles where many pins
+# crowd (typically where a cell's M2 pins meet its neighbours' wires). Each
+# round takes up the wires of every signal net named in a violation and of
+# every small net (at most 32 pins, no clock) on a cell within a window
+# around it, and routes them again among the wires that stand, in a window
+# that widens from round to round. The guides of the global route remain, so
+# the nets keep their corridors. Large nets stay: with the scan enable's
+# wires taken up (8,000 pins), the router stopped with DRT-1231 on one of its
+# flops.
+proc take_up_wires {violations window} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  set named [dict create]
+  set nearby [dict create]
+  foreach violation $violations {
+    lassign [dict get $violation box] x1 y1 x2 y2
+    lappend boxes [list [expr {round(($x1 - $window) * $dbu)}] [expr {round(($y1 - $window) * $dbu)}] \
+                       [expr {round(($x2 + $window) * $dbu)}] [expr {round(($y2 + $window) * $dbu)}]]
+    foreach name [dict get $violation nets] {
+      dict set named $name 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[is_fill $inst]} {
+      continue
+    }
+    set bbox [$inst getBBox]
+    set ix1 [$bbox xMin]
+    set iy1 [$bbox yMin]
+    set ix2 [$bbox xMax]
+    set iy2 [$bbox yMax]
+    foreach box $boxes {
+      lassign $box bx1 by1 bx2 by2
+      if {$ix1 <= $bx2 && $ix2 >= $bx1 && $iy1 <= $by2 && $iy2 >= $by1} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] <= 32} {
+            dict set nearby [$net getName] 1
+          }
+        }
+        break
+      }
+    }
+  }
+  set taken 0
+  set unknown 0
+  foreach name [dict keys [dict merge $nearby $named]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      incr unknown
+      puts "drc repair: no net named $name in the database"
+      continue
+    }
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr taken
+    }
+  }
+  return $taken
+}
+
+# The detailed route of a repair round. Where it stops with DRT-1231 (a pin
+# without an access point, seen on nets that were not taken up), that pin's
+# net is taken up too and the route runs again, up to three times.
+proc route_repair_round {end_iteration} {
+  global block
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    if {![catch {route_in_detail $end_iteration} result]} {
+      return $result
+    }
+    if {![regexp {DRT-1231} $result]} {
+      error $result
+    }
+    # The tool names the pin only in its log, which make writes to LOG_FILE.
+    set log [open $::env(LOG_FILE)]
+    set pins {}
+    while {[gets $log line] >= 0} {
+      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+        lappend pins $pin
+      }
+    }
+    close $log
+    if {$pins eq {}} {
+      error "DRT-1231 without a pin named in the log: $result"
+    }
+    foreach pin [lsort -unique $pins] {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        error "DRT-1231 names $pin, which is not in the database"
+      }
+      set net [$iterm getNet]
+      puts "drc repair: DRT-1231 on $pin, net [$net getName] taken up"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  error "detailed route stopped with DRT-1231 three times"
+}
+
+# Rounds of repair until no violation is left. Returns the count left.
+proc repair_violations {violations rounds} {
+  global report_dir
+  set windows {0.5 2 5}
+  set round 0
+  while {$violations > 0 && $round < $rounds} {
+    set window [lindex $windows [expr {min($round, [llength $windows] - 1)}]]
+    incr round
+    set found [read_violations $report_dir/drc.rpt]
+    file copy -force $report_dir/drc.rpt $report_dir/drc_before_round$round.rpt
+    set taken [take_up_wires $found $window]
+    puts "drc repair round $round: $violations violations, wires of $taken nets taken up within $window um"
+    set violations [route_repair_round 16]
+    puts "drc repair round $round: $violations violations left"
+  }
+  return $violations
+}
+
+# A step that ends with violations writes its database beside the output as
+# .failed, so that the next step and sign-off see them, and stops.
+proc finish_detail {violations} {
+  global report_dir
+  check_antennas -report_file $report_dir/antennas.log
+  if {$violations > 0} {
+    puts "detailed route: $violations violations, places in $report_dir/drc.rpt"
+    report_design_area
+    write_db $::env(OUTPUT_DB).failed
+    exit 1
+  }
+}
+
