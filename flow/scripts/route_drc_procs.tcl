@@ -26,6 +26,18 @@ proc take_up_wires {violations window} {
       dict set named $name 1
     }
   }
+  # The boxes in bins of 10 um, so that each cell is held against the few
+  # boxes near it only.
+  set bin [expr {10 * $dbu}]
+  set bins [dict create]
+  foreach box $boxes {
+    lassign $box bx1 by1 bx2 by2
+    for {set bx [expr {$bx1 / $bin}]} {$bx <= $bx2 / $bin} {incr bx} {
+      for {set by [expr {$by1 / $bin}]} {$by <= $by2 / $bin} {incr by} {
+        dict lappend bins "$bx $by" $box
+      }
+    }
+  }
   foreach inst [$block getInsts] {
     if {[is_fill $inst]} {
       continue
@@ -35,7 +47,15 @@ proc take_up_wires {violations window} {
     set iy1 [$bbox yMin]
     set ix2 [$bbox xMax]
     set iy2 [$bbox yMax]
-    foreach box $boxes {
+    set near {}
+    for {set bx [expr {$ix1 / $bin}]} {$bx <= $ix2 / $bin} {incr bx} {
+      for {set by [expr {$iy1 / $bin}]} {$by <= $iy2 / $bin} {incr by} {
+        if {[dict exists $bins "$bx $by"]} {
+          lappend near {*}[dict get $bins "$bx $by"]
+        }
+      }
+    }
+    foreach box $near {
       lassign $box bx1 by1 bx2 by2
       if {$ix1 <= $bx2 && $ix2 >= $bx1 && $iy1 <= $by2 && $iy2 >= $by1} {
         foreach iterm [$inst getITerms] {
@@ -69,10 +89,14 @@ proc take_up_wires {violations window} {
 }
 
 # The detailed route of a repair round. Where it stops with DRT-1231 (a pin
-# without an access point, seen on nets that were not taken up), that pin's
-# net is taken up too and the route runs again, up to three times.
+# without an access point), the wires standing around the pin's cell block
+# every access to it: in a trial on a routed head, taking up the nets near
+# one violation left a flop's SE pin with none. The pin's net and the small
+# nets within 1 um of its cell (2 and 3 um in later attempts) are then taken
+# up too, and the route runs again, up to three times.
 proc route_repair_round {end_iteration} {
   global block
+  set dbu [$block getDbUnitsPerMicron]
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     if {![catch {route_in_detail $end_iteration} result]} {
       return $result
@@ -92,17 +116,19 @@ proc route_repair_round {end_iteration} {
     if {$pins eq {}} {
       error "DRT-1231 without a pin named in the log: $result"
     }
+    set around {}
     foreach pin [lsort -unique $pins] {
       set iterm [$block findITerm $pin]
       if {$iterm eq "NULL"} {
         error "DRT-1231 names $pin, which is not in the database"
       }
-      set net [$iterm getNet]
-      puts "drc repair: DRT-1231 on $pin, net [$net getName] taken up"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+      set bbox [[$iterm getInst] getBBox]
+      lappend around [dict create type access nets [list [[$iterm getNet] getName]] insts {} layer {} \
+        box [list [expr {[$bbox xMin] / double($dbu)}] [expr {[$bbox yMin] / double($dbu)}] \
+                  [expr {[$bbox xMax] / double($dbu)}] [expr {[$bbox yMax] / double($dbu)}]]]
     }
+    set taken [take_up_wires $around $attempt]
+    puts "drc repair: DRT-1231 on [llength [lsort -unique $pins]] pins, wires of $taken nets within $attempt um of their cells taken up"
   }
   error "detailed route stopped with DRT-1231 three times"
 }

@@ -1,0 +1,36 @@
+Top layout against the new head's early views
+=============================================
+
+Run: ``make views-head-early`` and ``make route-top TOP_HEAD_VIEWS=early TOP_THREADS=8``, then the rest of the top's flow, in the session of commits 182ebd1 to the commit that adds this record. Figures are the tools' own lines from build/lae_top/logs and reports.
+
+Why the top was built again
+---------------------------
+
+The top of the session before had been built against early views of the head's previous layout, and its global route was taken up again in this session and sent into detailed routing. The abstract of the rebuilt head differs from the old one in the places of its pins (``place_pins`` follows the cells after the first global placement), for example::
+
+    <       LAYER M3 ;
+    <         RECT  100.224 0 100.242 0.037 ;
+    ---
+    >       LAYER M5 ;
+    >         RECT  102.816 0 102.84 0.084 ;
+
+so that route would have met the heads at the wrong places. It was stopped in its second iteration (18,857 violations after the first, 37 minutes at 4 threads) and the top was built again from its floorplan with the new head's early views: the abstract from the head's clock-tree database, which carries the final pins, and timing models from its global route, one corner a session. The top now reads the head's views from copies of its own (build/lae_top/head_views) that are rewritten only when their content changes.
+
+Floorplan to clock tree
+-----------------------
+
+::
+
+    outline: die 908.784 x 332.100 um, 301807 um2; heads 212.256 x 141.480 um; channels 11.952 um (edges 11.952 um), spine 48.06 um
+    scan: chain 0 has 885 flops, ends on u_egress/g_segment\[2\].value\[8\]$_DFF_P_
+    scan: chain 8 has 286 flops, ends on u_passthru/west_stage\[15\]$_DFF_P_
+    scan: chain 9 has 290 flops, ends on u_passthru/west_stage\[14\]$_DFF_P_
+    scan: chain 10 has 103 flops, ends on u_reset/u_ring_sync/stage2$_DFF_P_
+    worst slack max 20.1
+    vt share: SLVT 1350 of 48242 cells, 2.8%, LVT 21504, RVT 25388
+    head insertion delay: 437.6 ps at the slow corner
+    clock balance: 1 delay stages, head pins at 487.7 ps, core registers at 928.1 ps, offset -2.7 ps
+    worst slack max 9.50
+    worst slack min 8.02
+
+The heads' ``clk`` pins are reached 440.4 ps before the spine's registers, against the head's insertion delay of 437.6 ps in its early slow view (R15).
