@@ -110,7 +110,7 @@ $(HEAD_BUILD)/5_0_grt.odb: $(HEAD_BUILD)/global_route.stamp
 
 $(HEAD_BUILD)/5_1_grt.odb: $(HEAD_BUILD)/route_repair.stamp
 	$(call head_route,repair,$(HEAD_BUILD)/5_0_grt.odb,5_1_grt,$(HEAD_THREADS))
-	cat $(HEAD_BUILD)/reports/5_1_grt/overflow.txt
+	grep -A4 '^after repair:' $(HEAD_BUILD)/logs/5_1_grt.log
 
 # The detailed route leaves its violations to the repair step.
 $(HEAD_BUILD)/5_2_route.odb: $(HEAD_BUILD)/detail_route.stamp

@@ -34,3 +34,36 @@ Floorplan to clock tree
     worst slack min 8.02
 
 The heads' ``clk`` pins are reached 440.4 ps before the spine's registers, against the head's insertion delay of 437.6 ps in its early slow view (R15).
+
+Global route
+------------
+
+The clock nets take M3 to M7 and the signal nets M2 to M7, all layers keeping 75% of their tracks. The first route::
+
+    Total         15500763       1701306           10.98%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1068895 um
+    [INFO GRT-0303] Global routing runtime = 00:00:29
+    global route congestion markers 4 in the first route, 0 after repair
+
+The first route's report still lists four gcells over capacity in the two-dimensional route (x = 188.7 to 191.0 um, y = 149.3 um, the spine's south edge over the first lower head, among ``u_reduce0``'s nets and clock nets), although its layer assignment ends with no overflow; the script now counts them beside the overflow, and any left after the repair's incremental route stops the flow (there were none). Repair with routed wires::
+
+    before repair:
+    worst slack max -107.17
+    worst slack min -70.28
+    [INFO RSZ-0038] Inserted 10 buffers in 6 nets.
+    [INFO RSZ-0046] Found 3322 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 194 hold buffers.
+    vt share: SLVT 1463 of 58174 cells, 2.5%, LVT 24291, RVT 32420
+    after repair:
+    worst slack max -14.09
+    worst slack min 7.20
+    tns max -96.67
+
+Setup is 14.1 ps short with estimated parasitics (TNS -96.7 ps) and went into detailed routing so; the top has no repair on extracted wires, so sign-off reads what detailed routing leaves.
+
+Detailed route
+--------------
+
+Violations after each iteration, 8 threads beside the head's detailed route::
+
+    17443 2657 1621 84 32 32
