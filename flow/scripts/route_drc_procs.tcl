@@ -6,9 +6,10 @@
 # The router's last iterations stop improving on a few tiles where many pins
 # crowd (typically where a cell's M2 pins meet its neighbours' wires). Each
 # round takes up the wires of every signal net named in a violation and of
-# every small net (at most 32 pins, no clock) on a cell within a window
-# around it, and routes them again among the wires that stand, in a window
-# that widens from round to round. The guides of the global route remain, so
+# every small net (at most 32 pins, no clock) on a standard cell within a
+# window around it, and routes them again among the wires that stand, in a
+# window that widens from round to round. A violation between a macro's own
+# pin and its own supply strap cannot be mended so. The guides of the global route remain, so
 # the nets keep their corridors. Large nets stay: with the scan enable's
 # wires taken up (8,000 pins), the router stopped with DRT-1231 on one of its
 # flops.
@@ -39,7 +40,9 @@ proc take_up_wires {violations window} {
     }
   }
   foreach inst [$block getInsts] {
-    if {[is_fill $inst]} {
+    # Macros are left out: at the top, a violation on a head's pin took up
+    # the nets of all the head's pins (1,695 nets for 16 violations).
+    if {[is_fill $inst] || [[$inst getMaster] isBlock]} {
       continue
     }
     set bbox [$inst getBBox]
