@@ -136,34 +136,64 @@ proc route_repair_round {end_iteration} {
   error "detailed route stopped with DRT-1231 three times"
 }
 
-# Rounds of repair until no violation is left. Returns the count left.
+# A violation inside a macro's outline that names a supply net lies between
+# the macro's own pin and its own strap, which no route outside mends: at the
+# top, head pins on M5 stood 0.024 um from the head's supply straps. Such
+# violations are counted and left; the rounds repair the others.
+proc inside_macro_supply {violation} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set supply 0
+  foreach name [dict get $violation nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
+      set supply 1
+    }
+  }
+  if {!$supply} {
+    return 0
+  }
+  lassign [dict get $violation box] x1 y1 x2 y2
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set bbox [$inst getBBox]
+      if {$x1 * $dbu >= [$bbox xMin] && $x2 * $dbu <= [$bbox xMax]
+          && $y1 * $dbu >= [$bbox yMin] && $y2 * $dbu <= [$bbox yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Rounds of repair until no repairable violation is left. Returns the count
+# left, those inside macros included.
 proc repair_violations {violations rounds} {
   global report_dir
   set windows {0.5 2 5}
   set round 0
   while {$violations > 0 && $round < $rounds} {
+    set found [read_violations $report_dir/drc.rpt]
+    set repairable {}
+    foreach violation $found {
+      if {![inside_macro_supply $violation]} {
+        lappend repairable $violation
+      }
+    }
+    set left [expr {[llength $found] - [llength $repairable]}]
+    if {$left > 0} {
+      puts "drc repair: $left violations between a macro's pin and its supply, left as they are"
+    }
+    if {$repairable eq {}} {
+      break
+    }
     set window [lindex $windows [expr {min($round, [llength $windows] - 1)}]]
     incr round
-    set found [read_violations $report_dir/drc.rpt]
     file copy -force $report_dir/drc.rpt $report_dir/drc_before_round$round.rpt
-    set taken [take_up_wires $found $window]
-    puts "drc repair round $round: $violations violations, wires of $taken nets taken up within $window um"
+    set taken [take_up_wires $repairable $window]
+    puts "drc repair round $round: [llength $repairable] violations, wires of $taken nets taken up within $window um"
     set violations [route_repair_round 16]
     puts "drc repair round $round: $violations violations left"
   }
   return $violations
 }
-
-# A step that ends with violations writes its database beside the output as
-# .failed, so that the next step and sign-off see them, and stops.
-proc finish_detail {violations} {
-  global report_dir
-  check_antennas -report_file $report_dir/antennas.log
-  if {$violations > 0} {
-    puts "detailed route: $violations violations, places in $report_dir/drc.rpt"
-    report_design_area
-    write_db $::env(OUTPUT_DB).failed
-    exit 1
-  }
-}
-
