@@ -197,3 +197,17 @@ proc repair_violations {violations rounds} {
   }
   return $violations
 }
+
+# A step that ends with violations writes its database beside the output as
+# .failed, so that the next step and sign-off see them, and stops.
+proc finish_detail {violations} {
+  global report_dir
+  check_antennas -report_file $report_dir/antennas.log
+  if {$violations > 0} {
+    puts "detailed route: $violations violations, places in $report_dir/drc.rpt"
+    report_design_area
+    write_db $::env(OUTPUT_DB).failed
+    exit 1
+  }
+}
+
