@@ -38,14 +38,16 @@ $(TOP_VIEW_DIR)/lae_head_%.lib: $(HEAD_VIEW_DIR)/lae_head_%.lib flow-stamps
 TOP_ENV = FLOW_SCRIPTS=flow/scripts PLATFORM_DIR=$(FLOW_PLATFORM) SDC_FILE=$(TOP_SDC) \
 	THREADS=$(TOP_THREADS) TOP_BUILD=$(TOP_BUILD)
 
-# The platform's cell GDS and the head's own. The placeholder has no layout,
-# so the heads stay empty in a GDS made with it. The SRAMs have none either,
-# and are empty inside the head's own.
+# The platform's cell GDS and the head's own, with the head's final views.
+# The placeholder and the early views come without the head's layout, so the
+# heads stay empty in a GDS made with them (its LVS and the level check then
+# fail). The SRAMs have no layout either, and are empty inside the head's.
 HEAD_GDS := $(BUILD)/lae_head/6_final.gds
+TOP_GDS_HEADS := $(if $(and $(TOP_HEAD_LIBS),$(filter final,$(TOP_HEAD_VIEWS))),$(HEAD_GDS))
 TOP_KLAYOUT_TECH := $(FLOW_PLATFORM)/KLayout/asap7.lyt
 TOP_GDS_LIBRARIES = $(foreach vt,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	$(if $(TOP_HEAD_LIBS),$(HEAD_GDS))
-TOP_GDS_EMPTY = $(if $(TOP_HEAD_LIBS),fakeram.*,lae_head)
+	$(TOP_GDS_HEADS)
+TOP_GDS_EMPTY = $(if $(TOP_GDS_HEADS),fakeram.*,lae_head)
 TOP_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_HEAD_LEF)
 
@@ -160,7 +162,7 @@ $(TOP_BUILD)/fill.stamp: flow-stamps $(TOP_BUILD)/5_route.odb $(TOP_HEAD_LIBS)
 $(TOP_BUILD)/final.stamp: flow-stamps $(TOP_BUILD)/6_final.odb
 	$(call content_stamp,$(TOP_BUILD)/6_final.odb flow/scripts/top_final.tcl,)
 
-$(TOP_BUILD)/gds.stamp: flow-stamps $(TOP_BUILD)/6_final.def $(TOP_HEAD_LIBS)
+$(TOP_BUILD)/gds.stamp: flow-stamps $(TOP_BUILD)/6_final.def $(TOP_GDS_HEADS)
 	$(call content_stamp,$(TOP_BUILD)/6_final.def $(TOP_KLAYOUT_TECH) $(TOP_GDS_LIBRARIES) $(TOP_LEFS),$(TOP_GDS_EMPTY))
 
 $(TOP_BUILD)/reports/%/timing.stamp: flow-stamps $(TOP_BUILD)/%.odb $(TOP_HEAD_LIB_TYPICAL) $(TOP_HEAD_LIBS)
