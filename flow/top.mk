@@ -11,7 +11,9 @@ TOP_OPENROAD = openroad -exit -no_init -no_splash -threads $(TOP_THREADS)
 TOP_HEAD_VIEWS ?= final
 HEAD_VIEW_DIR := $(if $(filter early,$(TOP_HEAD_VIEWS)),$(BUILD)/lae_head/early,$(BUILD)/lae_head)
 HEAD_ABSTRACT := $(HEAD_VIEW_DIR)/lae_head.lef
-HEAD_PLACEHOLDER := $(TOP_BUILD)/lae_head.placeholder.lef
+# Not in the DEF's folder: KLayout reads every LEF there when it streams the
+# GDS, and two lae_head macros stop it.
+HEAD_PLACEHOLDER := $(TOP_BUILD)/placeholder/lae_head.placeholder.lef
 TOP_HEAD_SOURCE_LEF := $(if $(wildcard $(HEAD_ABSTRACT)),$(HEAD_ABSTRACT),$(HEAD_PLACEHOLDER))
 
 # The head's timing views come with its abstract. The placeholder has none.
