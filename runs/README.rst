@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that decided something. Setup figures are at SS with 5% OCV and the SRAMs derated 10%, so they are estimates. Hold is at SS and FF once the clock tree exists. Records of the runs are the ``.rst`` files in this folder.
+One row a run that decided something. Setup figures are at SS with 5% OCV and the SRAMs derated 10%, so they are estimates. Hold is at SS and FF once the clock tree exists. Records of the runs are the ``.rst`` files in this folder. ``signoff.csv`` is written by ``signoff run --record`` (first by run *Full sign-off run of the routed top*) and is not edited by hand.
 
 .. list-table::
    :header-rows: 1
@@ -138,3 +138,36 @@ One row a run that decided something. Setup figures are at SS with 5% OCV and th
      - no GDS
      - die 301,807, cells 9,144 um2 outside the heads
      - signoff_top_clock_tree.rst
+   * - head layout from its new netlist
+     - head
+     - 9eb25b4 to b14f5f9
+     - detailed route, stopped
+     - +82.1 (estimated)
+     - 0
+     - +7.2 SS and FF in one session (estimated)
+     - 0
+     - 1,017 after the 17th iteration, 4,168 after the 18th (stopped)
+     - die 30,030
+     - head_layout.rst
+   * - top layout, new head's early views
+     - top
+     - 28904da to c7ff996
+     - GDS, heads empty
+     - -39.5 (extracted, flow's report)
+     - -403.2
+     - -21.0 FF, -4.2 TT, +9.4 SS (extracted)
+     - 0 (4 two-dimensional markers in the first route)
+     - 16 (head pins beside the head's straps)
+     - die 301,807
+     - top_layout.rst
+   * - full sign-off, routed top
+     - top
+     - c7ff996
+     - GDS, heads empty
+     - -39.5
+     - -403.2
+     - -21.0 FF
+     - -
+     - 16 in routing; drc not run (no head GDS)
+     - die 301,807, cells 9,327 um2 outside the heads
+     - signoff_top_layout.rst

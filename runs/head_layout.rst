@@ -60,3 +60,52 @@ Repair with routed wires, in a session of its own::
     global route overflow 0
 
 The repair step's first run repaired and then stopped on a stray brace left by splitting the routing script into one script a step; it was mended and run again.
+
+Detailed route
+--------------
+
+The detailed route now stops after its 24th iteration and leaves what remains to a DRC repair step on the routed database. Violations after each iteration, 8 threads, from the log::
+
+    50977 22660 21067 9645 6920 5700 4665 4166 3686 3234 2264 1845 1561 1298 1162 1052 1017 4168
+
+The first iterations took 8 to 10 minutes each, like the previous netlist's, but the count fell far more slowly (1,017 after the 17th iteration against 81 then), and the 15th to 18th iterations took 15 to 25 minutes each. After 173 minutes, with the count back at 4,168 and six iterations left, the route was stopped to free the machine for the top's sign-off run; it writes no database until it ends, so the head has no routed layout from this session. The breakdown after the 11th iteration::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    Short                0    448     24     95      4    140      1      4
+    eolKeepOut           0    432      0    162      0    301      0     15
+    EOL                  0    115      0     47      0     48      0      4
+    Metal Spacing        4     83      0    106      0     55      0      8
+
+M2 took most, then M4 (which the global route now fills to its last track). A second build beside it, from the same clock tree with M2 keeping 20% (global route with no overflow, setup +82.2 ps and hold +2.1 ps after repair), had 50,682, 23,198 and 21,021 after its first three iterations, no better than the route at 15%, and was stopped. The cause of the slow convergence is therefore in the placement rather than in M2's reserve, and it was not found in this session: the next step is the router's own violation map (``-drc_report_iter_step``) over the lane band and the hub in its middle.
+
+The DRC repair step itself ran in trials: on a routed database of the previous netlist, with four violations placed by hand (one on a flop's scan-enable net), the first round stopped with ``[ERROR DRT-1231] Pin u_ingress/command_data\[169\]$_DFF_P_/SE does not have access point``; with that pin's net taken up as well it routed on, from 283 violations to 2, the count that route had ended with, in the same session. Large nets (over 32 pins), clock nets and macros are now left out of the repair's windows.
+
+Pins against the supply straps
+------------------------------
+
+The head's abstract places three M5 pins 0.024 um from its M5 supply straps: ``cmd_data[131]`` inside the 0.072 um gap between a VSS and a VDD strap, ``cmd_data[204]`` and ``res_data[2]`` beside one. The top's route met them as 16 spacing violations (run *Top layout against the new head's early views*). ``place_pins`` in the head's global placement must keep clear of the strap pairs.
+
+Checks on the new netlist at global route
+-----------------------------------------
+
+``signoff run signoff/lae_head.toml -D stage=5_1_grt_named --only equiv,rtl,structure,gatesim,crossings,placement,macros,grid,size,goals -j 4`` (the copy named by ``net_names.tcl``, which renamed no net this time)::
+
+    PASS  placement    4 of 4 items passed, 11 s
+    PASS  grid         7 of 7 items passed, 19 s
+    PASS  size         2 of 2 items passed, 19 s
+    PASS  structure    7 of 7 items passed, 21 s
+    PASS  macros       15 of 15 items passed, 34 s
+    PASS  equiv        6 of 6 items passed, 42 s
+    PASS  crossings    2 of 2 items passed, 44 s
+    PASS  rtl          7 of 7 items passed, 118 s
+    PASS  gatesim      20 of 20 items passed, 240 s
+    PASS  goals        2 of 2 items passed, 0 s
+    figures: synth_cells=54595 die_area_um2=30030 core_area_um2=29326 cell_area_um2=8579.6
+    SIGNOFF PARTIAL lae_head (not signed off): 10 passed; not run: lock, design, bench, coverage, mutants, frozen, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, faults, record
+
+Open from this run
+------------------
+
+- Find why the new placement routes in detail so much worse than the previous one, and mend it before the next route.
+- Keep the head's M5 pins clear of the strap pairs.
+- Then the route, the DRC repair, the final step, the GDS, the views one corner a session, and a full sign-off run of the head.

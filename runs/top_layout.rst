@@ -64,6 +64,47 @@ Setup is 14.1 ps short with estimated parasitics (TNS -96.7 ps) and went into de
 Detailed route
 --------------
 
-Violations after each iteration, 8 threads beside the head's detailed route::
+Violations after each of the 24 iterations, at 8 threads beside the head's detailed route (16:19 to 18:05)::
 
-    17443 2657 1621 84 32 32
+    17443 2657 1621 84 32 32 16 16 16 16 16 16 16 16 16 16 16 16 16 16 ...
+
+All 16 are M5 spacing between a head's pin and the head's own supply strap, at the south edge of the four upper-row heads (y = 190.08 um), for example::
+
+    violation type: Metal Spacing
+    	srcs: net:res_data\[130\] net:VSS
+    	bbox = (422.0400, 190.0800) - (422.0640, 190.1640) on Layer M5
+
+The head's abstract puts three of its M5 pins 0.024 um from its M5 supply straps: ``cmd_data[131]`` in the 0.072 um gap between a VSS and a VDD strap, ``cmd_data[204]`` and ``res_data[2]`` beside one. Reached from below, each makes one or two violations; the lower row, whose pins are reached from above, shows none. The first DRC repair round took up the wires of 1,695 nets, every net on the heads' pins, since each violation's window held a head; macros are now left out of the window, and a violation inside a macro's outline that names a supply net is counted and left, since no route at the top mends it::
+
+    drc repair: 16 violations between a macro's pin and its supply, left as they are
+    detailed route: 16 violations, places in build/lae_top/reports/5_route/drc.rpt
+
+Final database and GDS
+----------------------
+
+The fill step checks the placement and writes the final database, from which the DEF, netlist and SPEF are written, and the GDS is streamed with the heads as empty cells (the head has no layout yet). The flow's own report on the extracted wires, one corner a session with the head's early views::
+
+    6_final at the slow corner, parasitics extracted (6_final.spef)
+      setup  worst    -39.5 ps  total     -403.2 ps
+      hold   worst      9.4 ps  total        0.0 ps
+      clock  clk registers       7081, arrival 872.4 to 992.0 ps (mean 916.3), slew at most 55.8 ps
+      clock  head pins              8, arrival 439.9 to 461.6 ps (mean 452.6), slew at most 25.5 ps
+    6_final at the typical corner, parasitics extracted (6_final.spef)
+      setup  worst    145.1 ps  total        0.0 ps
+      hold   worst     -4.2 ps  total      -46.5 ps
+      clock  clk registers       7081, arrival 678.4 to 787.9 ps (mean 717.5), slew at most 43.8 ps
+    6_final at the fast corner, parasitics extracted (6_final.spef)
+      setup  worst    216.9 ps  total        0.0 ps
+      hold   worst    -21.0 ps  total    -1452.1 ps
+
+On extracted wires the registers' clock arrives 79 ps earlier on average than the global route estimated (mean 916.3 against 995.5 ps at SS) and the heads' pins 35 ps earlier (452.6 against 487.5 ps), so the heads' pins now lead the registers by 464 ps against the head's early insertion delay of 437.6 ps. The setup misses at SS are on the pass-through's output stage (``u_passthru``), the hold misses at FF on scan paths between ``u_reduce0``'s slots; neither was traced further in this run. The top has no repair on extracted wires yet, as the head's final step has. The layout picture is ``doc/images/lae_top_routed.png``.
+
+The first stream of the GDS stopped on ``Duplicate MACRO name: lae_head``: KLayout reads every LEF in the DEF's folder, which held the placeholder abstract. The placeholder now lives in a folder of its own.
+
+Open from this run
+------------------
+
+- The head's pin placement must keep its M5 pins clear of the strap pairs (16 violations here).
+- A repair on extracted wires at the top, as in the head's final step, for setup -39.5 ps and hold -21.0 ps.
+- A buffer on ``test_mode`` (1.49 ns of slew at SS at the synchronizers' bypass gates).
+- The top against the head's final views and GDS, once the head is routed.
