@@ -42,9 +42,9 @@ if {$changed} {
   place_fill
 }
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+set violations 0
 if {$changed} {
-  set violations [repair_violations [route_in_detail 16] 3]
-  finish_detail $violations
+  set violations [repair_violations [route_repair_round 16] 3]
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 }
 puts "after repair:"
@@ -52,9 +52,11 @@ report_worst_slack -max
 report_worst_slack -min
 
 # FINAL DATABASE
-# Every cell on its supplies and legal, as sign-off reads it.
+# Every cell on its supplies and legal, as sign-off reads it. With
+# violations left, the database is written as .failed (finish_detail).
 global_connect
 check_placement
+finish_detail $violations
 
 report_design_area
 write_db $::env(OUTPUT_DB)
