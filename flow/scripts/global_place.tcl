@@ -17,8 +17,79 @@ scan_stitch_chains 8 $::env(SCAN_ORDER) {*/stage1\$*}
 
 # PINS
 # The groups set in the floorplan still hold. Inside them the pins now follow
-# the cells.
-place_pins -hor_layers M4 -ver_layers {M3 M5}
+# the cells, clear of the M5 supply straps: placed freely, three M5 pins
+# stood 0.024 um from a strap (one inside the 0.072 um gap of a VSS and VDD
+# pair), and the top's route met each as an M5 spacing violation. Each strap
+# pair's span on the south edge, with 0.1 um either side, takes no pin.
+proc strap_spans {} {
+  set block [ord::get_db_block]
+  set spans {}
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box yMin] <= 0} {
+          lappend spans [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  return [lsort -integer -index 0 $spans]
+}
+
+proc strap_exclusions {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set margin [expr {round(0.1 * $dbu)}]
+  set merged {}
+  foreach span [strap_spans] {
+    set x1 [expr {[lindex $span 0] - $margin}]
+    set x2 [expr {[lindex $span 1] + $margin}]
+    if {[llength $merged] && $x1 <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max($x2, [lindex $merged end 1])}]
+    } else {
+      lappend merged [list $x1 $x2]
+    }
+  }
+  if {$merged eq {}} {
+    error "no M5 supply strap reaches the south edge"
+  }
+  set excludes {}
+  foreach span $merged {
+    lappend excludes -exclude [format "bottom:%.3f-%.3f" \
+      [expr {[lindex $span 0] / double($dbu)}] [expr {[lindex $span 1] / double($dbu)}]]
+  }
+  return $excludes
+}
+
+# The closest M5 signal pin to an M5 strap, in um
+proc pin_strap_distance {} {
+  set block [ord::get_db_block]
+  set spans [strap_spans]
+  set closest 1e9
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M5"} {
+          continue
+        }
+        foreach span $spans {
+          set gap [expr {max([lindex $span 0] - [$box xMax], [$box xMin] - [lindex $span 1])}]
+          set closest [expr {min($closest, $gap)}]
+        }
+      }
+    }
+  }
+  return [expr {$closest / double([$block getDbUnitsPerMicron])}]
+}
+
+place_pins -hor_layers M4 -ver_layers {M3 M5} {*}[strap_exclusions]
+set gap [pin_strap_distance]
+puts "pins: closest M5 signal pin to an M5 strap $gap um"
+if {$gap < 0.1} {
+  error "an M5 pin stands $gap um from an M5 supply strap"
+}
 
 # TIMING-DRIVEN PLACEMENT
 # The placer's repairs stay virtual (-keep_resize_below_overflow 0): the
