@@ -157,9 +157,9 @@ $(TOP_BUILD)/drc_repair.stamp: flow-stamps $(TOP_BUILD)/5_2_route.odb $(TOP_BUIL
 	$(call content_stamp,$(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/reports/5_2_route/drc.rpt $(TOP_ROUTE_SETUP) \
 		flow/scripts/route_detail_procs.tcl flow/scripts/route_drc_procs.tcl flow/scripts/top_route_drc_repair.tcl,)
 
-$(TOP_BUILD)/final_route.stamp: flow-stamps $(TOP_BUILD)/5_route.odb $(TOP_HEAD_LIBS)
-	$(call content_stamp,$(TOP_BUILD)/5_route.odb $(TOP_ROUTE_SETUP) flow/scripts/route_detail_procs.tcl \
-		flow/scripts/route_drc_procs.tcl flow/scripts/top_route_final.tcl flow/scripts/net_names.tcl,)
+$(TOP_BUILD)/fill.stamp: flow-stamps $(TOP_BUILD)/5_route.odb $(TOP_HEAD_LIBS)
+	$(call content_stamp,$(TOP_BUILD)/5_route.odb $(TOP_ROUTE_SETUP) flow/scripts/top_route_fill.tcl \
+		flow/scripts/net_names.tcl,)
 
 $(TOP_BUILD)/final.stamp: flow-stamps $(TOP_BUILD)/6_final.odb
 	$(call content_stamp,$(TOP_BUILD)/6_final.odb flow/scripts/top_final.tcl,)
@@ -212,9 +212,8 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/drc_repair.stamp
 	$(call top_route,drc_repair,$(TOP_BUILD)/5_2_route.odb,5_route,INPUT_DRC=$(TOP_BUILD)/reports/5_2_route/drc.rpt)
 	cat $(TOP_BUILD)/reports/5_route/drc_count.txt
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/final_route.stamp
-	rm -f $@.tmp.failed
-	$(call top_route,final,$(TOP_BUILD)/5_route.odb,6_final)
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/fill.stamp
+	$(call top_route,fill,$(TOP_BUILD)/5_route.odb,6_final)
 	$(call net_names,$@)
 
 # FINAL FILES
