@@ -83,7 +83,7 @@ The DRC repair step itself ran in trials: on a routed database of the previous n
 Pins against the supply straps
 ------------------------------
 
-The head's abstract places three M5 pins 0.024 um from its M5 supply straps: ``cmd_data[131]`` inside the 0.072 um gap between a VSS and a VDD strap, ``cmd_data[204]`` and ``res_data[2]`` beside one. The top's route met them as 16 spacing violations (run *Top layout against the new head's early views*). ``place_pins`` in the head's global placement must keep clear of the strap pairs.
+The head's abstract places three M5 pins 0.024 um from its M5 supply straps: ``cmd_data[131]`` inside the 0.072 um gap between a VSS and a VDD strap, ``cmd_data[204]`` and ``res_data[2]`` beside one. The top's route met them as 16 spacing violations (run *Top layout against the new head's early views*). The head's global placement now keeps each strap pair's span, with 0.1 um either side, free of pins, and stops if an M5 pin stands closer than 0.1 um to a strap (commit 08623cc). Measured on this layout's placed database, the check reads 0.024 um, so it would stop the flow; with the exclusions, ``place_pins`` on the same database gives 0.12 um. The head's layout above predates that change, so ``make`` rebuilds it from its global placement, and the top from its floorplan.
 
 Checks on the new netlist at global route
 -----------------------------------------
@@ -107,5 +107,5 @@ Open from this run
 ------------------
 
 - Find why the new placement routes in detail so much worse than the previous one, and mend it before the next route.
-- Keep the head's M5 pins clear of the strap pairs.
+- Rebuild the head with its pins clear of the strap pairs (done in the scripts, not yet run).
 - Then the route, the DRC repair, the final step, the GDS, the views one corner a session, and a full sign-off run of the head.

@@ -101,6 +101,21 @@ On extracted wires the registers' clock arrives 79 ps earlier on average than th
 
 The first stream of the GDS stopped on ``Duplicate MACRO name: lae_head``: KLayout reads every LEF in the DEF's folder, which held the placeholder abstract. The placeholder now lives in a folder of its own.
 
+Repair on extracted wires, tried
+--------------------------------
+
+A final step like the head's (commit c7e58e9) extracted the routed top, repaired slew with ``test_mode`` released from its case analysis, then setup and hold, and routed the changed nets again. In that session, with the slow and fast corners loaded together and one set of extracted parasitics, the slack read differently from the one-corner report above::
+
+    before repair:
+    worst slack max 98.08
+    worst slack min -123.67
+    [INFO RSZ-0038] Inserted 16 buffers in 5 nets.
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0032] Inserted 591 hold buffers.
+    repair: wires of 1779 nets taken up
+
+so setup was not repaired at all, and hold was repaired against -123.7 ps where the one-corner report reads -21.0 ps. The first incremental detailed route then counted ``757186 violations`` at 20% of its first iteration and was stopped; the step was taken back out (commit dc578d7), and the top's final database is the fill check's, as signed off. Two things to settle before it is tried again: repair one corner at a time with that corner's parasitics, and find why the incremental route meets so many violations (the step removes fill with ``remove_fillers``, which may leave the decap cells in place while ``detailed_placement`` moves cells among them).
+
 Open from this run
 ------------------
 
