@@ -101,6 +101,22 @@ On extracted wires the registers' clock arrives 79 ps earlier on average than th
 
 The first stream of the GDS stopped on ``Duplicate MACRO name: lae_head``: KLayout reads every LEF in the DEF's folder, which held the placeholder abstract. The placeholder now lives in a folder of its own.
 
+Scan shift on the routed netlist
+--------------------------------
+
+``make scan-shift-top SCAN_TOP_NETLISTS="build/signoff_full/lae_top/layout/final.v build/lae_head/3_place.v"``: the routed top's netlist as sign-off wrote it, with the new head's placed netlist in each of the eight heads (the head has no final netlist)::
+
+    chain 0: 8885 flops, 8903 bits out after 8885 cycles, inverted, all as shifted in
+    chain 7: 8886 flops, 8902 bits out after 8886 cycles, not inverted, all as shifted in
+    chain 8: 286 flops, 17502 bits out after 286 cycles, not inverted, all as shifted in
+    chain 9: 290 flops, 17498 bits out after 290 cycles, not inverted, all as shifted in
+    chain 10: 103 flops, 17685 bits out after 103 cycles, inverted, all as shifted in
+    shifted 17787 cycles at 10.0 ns
+    SCAN SHIFT PASS
+    scan_shift: build 902 s, shift 2 s
+
+Chains 1 to 6 read as chain 0.
+
 Repair on extracted wires, tried
 --------------------------------
 
