@@ -78,6 +78,15 @@ The first iterations took 8 to 10 minutes each, like the previous netlist's, but
 
 M2 took most, then M4 (which the global route now fills to its last track). A second build beside it, from the same clock tree with M2 keeping 20% (global route with no overflow, setup +82.2 ps and hold +2.1 ps after repair), had 50,682, 23,198 and 21,021 after its first three iterations, no better than the route at 15%, and was stopped. The cause of the slow convergence is therefore in the placement rather than in M2's reserve, and it was not found in this session: the next step is the router's own violation map (``-drc_report_iter_step``) over the lane band and the hub in its middle.
 
+Where the violations stand: the same route run again in scratch for four iterations at 8 threads, with a report after each (``-drc_report_iter_step 1``), repeated the counts exactly (50,977, 22,660, 21,067, 9,645). After the third iteration, in 20 um bins (x across, y up, um)::
+
+    y\x     0    20    40    60    80   100   120   140   160   180   200
+     40      0   384   336   267  1745  1403   462   767   629    84     0
+     20      0     1    13    29  1701   191   401   258     7    30     4
+      0      0     0     0   198   531     6   157     0     1    38     2
+
+None stand in the macro band (y above 56 um). 5,914 of the 9,645 lie at x = 78 to 122 um below channel B and its two SRAM stacks, where the lanes' traffic crosses the die's middle and channel B's pin escapes come down; by layer M2 4,568, M4 2,411, M3 2,002; by kind end-of-line keep-out 4,014, short 2,882, spacing 1,103.
+
 The DRC repair step itself ran in trials: on a routed database of the previous netlist, with four violations placed by hand (one on a flop's scan-enable net), the first round stopped with ``[ERROR DRT-1231] Pin u_ingress/command_data\[169\]$_DFF_P_/SE does not have access point``; with that pin's net taken up as well it routed on, from 283 violations to 2, the count that route had ended with, in the same session. Large nets (over 32 pins), clock nets and macros are now left out of the repair's windows.
 
 Pins against the supply straps
@@ -106,6 +115,6 @@ Checks on the new netlist at global route
 Open from this run
 ------------------
 
-- Find why the new placement routes in detail so much worse than the previous one, and mend it before the next route.
+- Thin out the cells below channel B (x = 78 to 122 um), where most violations stand, and route again.
 - Rebuild the head with its pins clear of the strap pairs (done in the scripts, not yet run).
 - Then the route, the DRC repair, the final step, the GDS, the views one corner a session, and a full sign-off run of the head.
