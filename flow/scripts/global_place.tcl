@@ -7,6 +7,19 @@ read_sdc $::env(SDC_FILE)
 
 set density $::env(PLACE_DENSITY)
 
+# DENSITY UNDER CHANNEL B
+# The lane band below channel B and the SRAM stacks beside it (x = 78 to 122
+# um) is where the lanes' traffic crosses the die's middle and channel B's
+# pin escapes come down. After three iterations of the last detailed route,
+# 5,914 of its 9,645 violations stood there, mostly M2 shorts and end-of-line
+# keep-outs. The global placer holds cells there to 55% of the area. The
+# detailed placer takes such a blockage as a hard one (DPL-0033 with 128
+# cells outside the rows), so it is taken away once global placement ends.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set thinned [odb::dbBlockage_create $block [expr {78 * $dbu}] 0 [expr {122 * $dbu}] [expr {58 * $dbu}]]
+$thinned setMaxDensity 55
+
 # FIRST PLACEMENT
 # Without the pins, which still stand where the floorplan put them.
 global_placement -skip_io -density $density
@@ -99,6 +112,7 @@ if {$gap < 0.1} {
 # that placement needed 28% more wire than the one before (700,000 um
 # against 547,000) and overflowed by 3,177 in the west of the macro band.
 global_placement -timing_driven -routability_driven -density $density -keep_resize_below_overflow 0
+odb::dbBlockage_destroy $thinned
 
 # New buffers join the supplies.
 global_connect
