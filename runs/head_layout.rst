@@ -112,9 +112,25 @@ Checks on the new netlist at global route
     figures: synth_cells=54595 die_area_um2=30030 core_area_um2=29326 cell_area_um2=8579.6
     SIGNOFF PARTIAL lae_head (not signed off): 10 passed; not run: lock, design, bench, coverage, mutants, frozen, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, faults, record
 
+Thinning below channel B (placement only)
+-----------------------------------------
+
+The global placement now holds cells at x = 78 to 122 um, y below 58 um to 55% of the area (a blockage with a maximum density, taken away before detailed placement). The first try kept the blockage through detailed placement, which took it as hard::
+
+    delta HPWL                   47 %
+    [WARNING DPL-0004] Placed in rows check failed (128).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+With the blockage taken away after global placement (commit ac708ac), ``make place-head``::
+
+    [INFO GPL-1001] Global placement finished at iteration 2041
+    pins: closest M5 signal pin to an M5 strap 0.12 um
+    legalized HPWL         376307.1 u
+    worst slack max 224.5
+
+Standard-cell area in the region is 944 of 2,552 um2 (37.0%), against 1,651 um2 (64.7%) in the placement routed above (measured in scratch on both placed databases). Whether the detailed route converges on it is not yet known; the clock tree and the global route were started after this record.
+
 Open from this run
 ------------------
 
-- Thin out the cells below channel B (x = 78 to 122 um), where most violations stand, and route again.
-- Rebuild the head with its pins clear of the strap pairs (done in the scripts, not yet run).
-- Then the route, the DRC repair, the final step, the GDS, the views one corner a session, and a full sign-off run of the head.
+- Route the head placed with the region below channel B thinned and its pins clear of the straps (placed, not yet routed), then the DRC repair, the final step, the GDS, the views one corner a session, and a full sign-off run of the head.
