@@ -128,7 +128,20 @@ With the blockage taken away after global placement (commit ac708ac), ``make pla
     legalized HPWL         376307.1 u
     worst slack max 224.5
 
-Standard-cell area in the region is 944 of 2,552 um2 (37.0%), against 1,651 um2 (64.7%) in the placement routed above (measured in scratch on both placed databases). Whether the detailed route converges on it is not yet known; the clock tree and the global route were started after this record.
+Standard-cell area in the region is 944 of 2,552 um2 (37.0%), against 1,651 um2 (64.7%) in the placement routed above (measured in scratch on both placed databases). The clock tree and the global route followed (``make route-head``)::
+
+    Total          2756112        862037           31.28%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 611178 um
+    skew trim: leaves from 525.7 to 575.9 ps
+    Total          2756112        863510           31.33%             0 /  0 /  0
+    before repair:
+    worst slack max 51.56
+    worst slack min -12.07
+    after repair:
+    worst slack max 51.56
+    worst slack min 9.52
+
+No overflow in either route, with 5% more wire than the placement routed above (611,178 against 584,027 um). Whether the detailed route converges on it is not yet known; it was started after this record.
 
 Open from this run
 ------------------
