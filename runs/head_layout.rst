@@ -141,7 +141,12 @@ Standard-cell area in the region is 944 of 2,552 um2 (37.0%), against 1,651 um2 
     worst slack max 51.56
     worst slack min 9.52
 
-No overflow in either route, with 5% more wire than the placement routed above (611,178 against 584,027 um). Whether the detailed route converges on it is not yet known; it was started after this record.
+No overflow in either route, with 5% more wire than the placement routed above (611,178 against 584,027 um). The detailed route's first five iterations, against the unthinned placement's::
+
+    thinned     43981 17142 15868 6412 4506
+    unthinned   50977 22660 21067 9645 6920
+
+A third fewer after each, and the five took about 25 minutes against 39. That is still well behind the previous netlist's placement (2,397 after the fourth iteration, 1,231 after the fifth), so thinning alone may not be enough. The route was still running at the end of the session and had written nothing.
 
 Open from this run
 ------------------
