@@ -88,11 +88,13 @@ proc read_violations {report} {
 
 # DETAILED ROUTE
 # The count of violations left is written to drc_count.txt, and their places
-# to drc.rpt.
+# to drc.rpt. The router also writes its violations after each iteration
+# (drc.rpt-N), so that a route that stalls shows where.
 proc route_in_detail {end_iteration} {
   global report_dir
   file delete $report_dir/drc.rpt
-  detailed_route -output_drc $report_dir/drc.rpt -droute_end_iter $end_iteration -verbose 1
+  detailed_route -output_drc $report_dir/drc.rpt -drc_report_iter_step 1 \
+    -droute_end_iter $end_iteration -verbose 1
   if {![file exists $report_dir/drc.rpt]} {
     close [open $report_dir/drc.rpt w]
   }

@@ -23,6 +23,27 @@ foreach region [$block getRegions] {
 }
 estimate_parasitics -placement
 
+# MODE PORTS
+# Both modes hold scan_en and test_mode constant (test_mode at 0 in func and
+# at 1 in the test modes), so buffer_ports would skip them and repair would
+# leave their loads on one net each: test_mode, unbuffered, reached 1.49 ns
+# of slew at the slow corner on its 39 loads. They are released for the port
+# buffers and the electrical repair only, and then held again.
+proc release_mode_ports {} {
+  foreach port {scan_en test_mode} {
+    unset_case_analysis [get_ports $port]
+    set_input_delay -clock clk 0 [get_ports $port]
+  }
+}
+proc hold_mode_ports {} {
+  foreach port {scan_en test_mode} {
+    unset_input_delay -clock clk [get_ports $port]
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+release_mode_ports
+
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own next to the pin.
 buffer_ports -inputs -outputs
@@ -32,14 +53,10 @@ buffer_ports -inputs -outputs
 # heads' views set no slew or capacitance limit on their pins, so a net
 # between two heads is repaired only for its length: the scan hop from u_head3
 # to u_head4 crosses the die, and unbuffered it reached 3.5 ns of slew and
-# missed setup by 656 ps. Wires longer than 150 um get repeaters. Both
-# modes hold scan_en constant, so repair would leave its 7,800 loads on one
-# net. It is released for this repair only and then held at 0 again.
-unset_case_analysis [get_ports scan_en]
-set_input_delay -clock clk 0 [get_ports scan_en]
+# missed setup by 656 ps. Wires longer than 150 um get repeaters. scan_en
+# (7,800 loads) and test_mode are still released here (MODE PORTS).
 repair_design -max_wire_length 150
-unset_input_delay -clock clk [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_en]
+hold_mode_ports
 detailed_placement
 check_placement -verbose
 

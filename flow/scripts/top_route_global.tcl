@@ -24,12 +24,17 @@ if {$overflow > 0} {
 }
 
 # REPAIR WITH ROUTED WIRES
+# The margins cover what extraction takes from the global route's estimate.
+# With 10 ps each, the routed top read setup -39.5 ps at the slow corner (the
+# requantizer's lanes, -14.1 ps here) and hold -21.0 ps at the fast corner
+# (scan paths in the reduction tree), as the clock tree's arrivals moved by up
+# to 79 ps on extracted wires.
 estimate_parasitics -global_routing
 report_slack "before repair"
 repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -setup_margin 35 -repair_tns 100
 unset_dont_use [get_lib_cells */HB*_ASAP7*]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 30
 
 # VT RECOVERY
 estimate_parasitics -global_routing
