@@ -12,9 +12,10 @@ HEAD_SHIFT_SDC := flow/constraints/lae_head.shift.sdc
 # it comes from the command line. DFFHQx4 has no scan twin.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# The placer packs cells up to this density. Once the macros, the gaps and
-# the channels' upper parts are taken out, the cells need at least 0.61.
-HEAD_PLACE_DENSITY := 0.70
+# The placer packs cells up to this density. At 0.70 the lane band held 80
+# to 92% of some 10 x 4 um bins after repair, and the detailed route stalled
+# there.
+HEAD_PLACE_DENSITY := 0.62
 
 HEAD_RTL = $(filter-out rtl/lae_top.sv rtl/top_%.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_RTL = $(sort $(wildcard rtl/*.sv))

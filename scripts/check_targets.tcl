@@ -177,8 +177,11 @@ proc pin_side {inst} {
     return [expr {$sum / $count < $centre ? "west" : "east"}]
 }
 
+# The lower SRAM of a stack stands one track pitch below the upper one, so
+# the band reaches that much further down.
 set flush_tolerance [expr {round($flush_tolerance_um * $dbu)}]
-set band_bottom [expr {[$core yMax] - round($band_height_um * $dbu) - $flush_tolerance}]
+set stack_gap [expr {round(0.048 * $dbu)}]
+set band_bottom [expr {[$core yMax] - round($band_height_um * $dbu) - $stack_gap - $flush_tolerance}]
 foreach {name orient side channel} $macro_plan {
     set found [find_macro $name]
     if {[llength $found] != 1} {

@@ -54,8 +54,8 @@ names = ["test_mode"]
 reason = "The head has no reset synchronizer to bypass. The port is kept so that the heads and the top share one test interface."
 
 # OUTLINE
-# Frozen with the RTL: the head's outline is 212.256 x 141.480 um.
+# Frozen with the RTL: the head's outline is 216.288 x 144.180 um.
 [[goal]]
 figure = "die_area_um2"
-min = 30029.5
-max = 30030.5
+min = 31183.9
+max = 31184.9

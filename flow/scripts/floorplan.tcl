@@ -34,9 +34,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The first placement's cell area came within 2% of the synthesized one, so
-# the outline is sized from the netlist with its scan flops.
-set outline_area [expr {($macro_area + $cell_area) / 0.52}]
+# The outline is sized from the first placement's cell area, which repair and
+# port buffers took to 1.078 times the netlist's with its scan flops (8,060
+# against 7,474 um2).
+set placed_growth 1.078
+set outline_area [expr {($macro_area + $placed_growth * $cell_area) / 0.52}]
 
 # Two rows (0.54 um) in y and the M5 pitch (0.048 um) in x, so that the copies
 # mirrored about x keep their rails and tracks.
