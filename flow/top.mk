@@ -44,8 +44,11 @@ TOP_ENV = FLOW_SCRIPTS=flow/scripts PLATFORM_DIR=$(FLOW_PLATFORM) SDC_FILE=$(TOP
 # The placeholder and the early views come without the head's layout, so the
 # heads stay empty in a GDS made with them (its LVS and the level check then
 # fail). The SRAMs have no layout either, and are empty inside the head's.
+# A top built on the early views takes the head's layout too once the head's
+# final abstract is the same as the early one.
 HEAD_GDS := $(BUILD)/lae_head/6_final.gds
-TOP_GDS_HEADS := $(if $(and $(TOP_HEAD_LIBS),$(filter final,$(TOP_HEAD_VIEWS))),$(HEAD_GDS))
+HEAD_EARLY_IS_FINAL := $(shell test -f $(HEAD_GDS) && cmp -s $(BUILD)/lae_head/lae_head.lef $(BUILD)/lae_head/early/lae_head.lef && echo yes)
+TOP_GDS_HEADS := $(if $(and $(TOP_HEAD_LIBS),$(or $(filter final,$(TOP_HEAD_VIEWS)),$(HEAD_EARLY_IS_FINAL))),$(HEAD_GDS))
 TOP_KLAYOUT_TECH := $(FLOW_PLATFORM)/KLayout/asap7.lyt
 TOP_GDS_LIBRARIES = $(foreach vt,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	$(TOP_GDS_HEADS)

@@ -48,8 +48,11 @@ flat-timing:
 # SIGN-OFF
 # Every level whole, the head first since the top's run reads the head's,
 # then the project's own checks on the same layouts. All of them run, and the
-# target fails if any failed.
-signoff: final-head views-head final-top
+# target fails if any failed. The top is made by a make of its own, since
+# make picks the head's views when it reads the makefiles.
+signoff:
+	$(MAKE) --no-print-directory final-head views-head
+	$(MAKE) --no-print-directory final-top
 	@status=0; \
 	for level in lae_head lae_top; do \
 		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_FULL)/$$level || status=1; \

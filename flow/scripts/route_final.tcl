@@ -9,8 +9,21 @@ source $::env(FLOW_SCRIPTS)/route_drc_procs.tcl
 # and hold are repaired once more on the extracted wires. The wires of
 # every net on a new, resized or moved cell are taken up, and those nets
 # are routed again among fresh fill.
+# extract_parasitics annotates one corner only, and the top's trial of this
+# step, with both corners loaded, saw no setup miss where the slow corner
+# alone read -39.5 ps. The extracted wires are written out and read back for
+# each corner (the kit has one set of extraction rules).
+proc annotate_extracted {} {
+  global report_dir
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $report_dir/extracted.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $report_dir/extracted.spef
+  }
+}
+
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+annotate_extracted
 puts "before repair:"
 report_worst_slack -max
 report_worst_slack -min
@@ -45,7 +58,7 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 set violations 0
 if {$changed} {
   set violations [repair_violations [route_repair_round 16] 3]
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  annotate_extracted
 }
 puts "after repair:"
 report_worst_slack -max
