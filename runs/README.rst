@@ -171,3 +171,25 @@ One row a run that decided something. Setup figures are at SS with 5% OCV and th
      - 16 in routing; drc not run (no head GDS)
      - die 301,807, cells 9,327 um2 outside the heads
      - signoff_top_layout.rst
+   * - head on the outline from its first placement
+     - head
+     - a3106b8
+     - detailed route, running
+     - +12.9 (estimated)
+     - 0
+     - +7.4 SS and FF in one session (estimated)
+     - 0
+     - 249 after the 23rd iteration
+     - die 31,184
+     - head_outline.rst
+   * - top on the grown head outline, head's early views
+     - top
+     - 8fadf6f
+     - GDS, heads empty; sign-off with the head's early views, not recorded
+     - -23.9 (extracted)
+     - -121.1
+     - -10.4 FF, +16.8 TT, +38.6 SS (extracted)
+     - 0 (no congested gcell)
+     - 0
+     - die 312,158
+     - top_outline.rst

@@ -37,3 +37,19 @@ The bins are more even: the lane band holds mostly 50 to 70%, with some bins of 
     before           43981 17142 15868 6412 4506 3494 3009 2633 2275 2102 1735 1545 (stopped)
 
 After the seventh iteration nearly all that was left stood at the mouths of channels B and C, where the SRAMs' wires turn into the lane band's horizontal layers: of 528 violations after the fourteenth, 300 lay at x = 120 to 130 um, y = 44 to 56 um (east of channel B's mouth, under u_decay) and 170 at x = 170 to 190 um, y = 48 to 60 um (channel C's mouth). The cell density there was 60 to 70%, no higher than elsewhere. After the seventeenth iteration the count rose to 1,238, and fell to 559 after the next, as the router's schedule widens its windows at that point.
+
+Tried and dropped: cells held at the channel mouths
+---------------------------------------------------
+
+A scratch build (own folder and worktree, nothing committed) held cells to 40% of the area at the mouth of each channel during global placement: from 8 um west to 12 um east of the channel, 16 um below the macro band, the blockages taken away before detailed placement as before. It routed globally with less wire (609,723 um against 632,240) and more setup slack after repair (+90.9 ps), but its detailed route was no better::
+
+    mouths held     39073 13787 12482 4126 2508 1958 1712 1566 1452 1248
+    this placement  39861 13978 12862 4561 3203 2307 1875 1627 1458 1147
+
+After its tenth iteration the mouths of channels B and C were clear (6 violations at x = 170 to 180 um), but 516 stood at x = 50 to 60 um, y = 48 to 60 um (beside channel A, under u_state_o0) and 330 at x = 80 to 100 um near the bottom edge. The congestion moved with the cells, so the lane band is short of routing tracks as a whole rather than at the mouths. The build was stopped and its change not kept.
+
+Open
+----
+
+- The detailed route had not finished its 24 iterations when this record was written; the DRC repair step, the final step, the GDS, the views one corner a session and a full sign-off run of the head follow it.
+- The lane band carries nearly all cells and the SRAMs' wiring on M2 to M5. If the route cannot be closed, the remedies are a taller lane band (a macro band of other proportions or a different outline), or M6 for the head, which the plan does not allow.
