@@ -81,3 +81,17 @@ Open
 
 - A repair on extracted wires at the top, as a scripted stage on the routed database, one corner at a time: setup at SS, hold at FF, the slew misses, and the clock-pin slew and port skew of u_ingress/ready. None of it was tried in this run.
 - The top's sign-off against the head's final views and GDS.
+
+Repair on extracted wires, tried in scratch
+-------------------------------------------
+
+The head's final step (``route_final.tcl``, which now reads the extracted wires into each corner) was run in scratch on the routed top's database with the top's session. Both corners now read as sign-off does::
+
+    before repair:
+    worst slack max -23.87
+    worst slack min -10.41
+    [INFO RSZ-0051] Resized 10 instances: 1 up, 0 up match, 0 down, 9 VT
+    [INFO RSZ-0032] Inserted 125 hold buffers.
+    repair: wires of 211 nets taken up
+
+The repair closed setup (+5.8 ps) with ten cells resized, nine of them to a faster Vt of the same footprint, and hold (+5.1 ps) with 125 buffers. The incremental detailed route then counted ``Completing 10% with 438474 violations`` in its first iteration, with the fill placed again by either the head's recipe or the top's own, and was stopped. The cause is not found. The Vt swaps alone would need no new routing; the hold buffers do.
