@@ -33,8 +33,10 @@ Placed (``3_place``) at 53% of the core, WNS +234.8 ps, legalized HPWL 391,184 u
 
 The bins are more even: the lane band holds mostly 50 to 70%, with some bins of 80 to 89% in its east. Violations after each iteration of the detailed route, against the placement before::
 
-    this placement   39861 13978 12862 4561 3203 2307 1875 1627 1458 1147 931 764 654 580 528 465 425 1238 559
+    this placement   39861 13978 12862 4561 3203 2307 1875 1627 1458 1147 931 764 654 580 528 465 425 1238 559 387 357 287 249 249 233
     before           43981 17142 15868 6412 4506 3494 3009 2633 2275 2102 1735 1545 (stopped)
+
+The route ended its 24 iterations with 233 violations, after 4 h 25 min; from the 19th iteration on each took 10 to 50 minutes, mostly on one thread.
 
 After the seventh iteration nearly all that was left stood at the mouths of channels B and C, where the SRAMs' wires turn into the lane band's horizontal layers: of 528 violations after the fourteenth, 300 lay at x = 120 to 130 um, y = 44 to 56 um (east of channel B's mouth, under u_decay) and 170 at x = 170 to 190 um, y = 48 to 60 um (channel C's mouth). The cell density there was 60 to 70%, no higher than elsewhere. After the seventeenth iteration the count rose to 1,238, and fell to 559 after the next, as the router's schedule widens its windows at that point.
 
@@ -48,8 +50,19 @@ A scratch build (own folder and worktree, nothing committed) held cells to 40% o
 
 After its tenth iteration the mouths of channels B and C were clear (6 violations at x = 170 to 180 um), but 516 stood at x = 50 to 60 um, y = 48 to 60 um (beside channel A, under u_state_o0) and 330 at x = 80 to 100 um near the bottom edge. The congestion moved with the cells, so the lane band is short of routing tracks as a whole rather than at the mouths. The build was stopped and its change not kept.
 
+DRC repair step
+---------------
+
+The repair step (``route_drc_repair.tcl``) then took up the wires around the 233 violations and routed them again::
+
+    drc repair round 1: 233 violations, wires of 724 nets taken up within 0.5 um
+    drc repair: DRT-1231 on 2 pins, wires of 160 nets within 1 um of their cells taken up
+    10185 4786 4137 3531 3360 3050 2960 2883 2827 ...
+
+The incremental route met 10,185 violations in its first iteration, far more than the nets taken up can account for, and was still above 2,800 after nine, when this record was written. The top's repair on extracted wires met the same kind of jump (record *Top layout on the grown head outline*). A probe on the routed top, with nothing changed but an incremental global route and one detailed-route iteration, counted 102 violations early in that iteration; with all fill removed and placed again as well (every fill cell came back as the same master at the same place), 112; with only ``extract_parasitics`` run before them in the same session, 440,014. The top's jump therefore comes from the extraction in the session that routes, which the final step does; in the head's DRC repair step, which extracts nothing, the jump has another cause, not found.
+
 Open
 ----
 
-- The detailed route had not finished its 24 iterations when this record was written; the DRC repair step, the final step, the GDS, the views one corner a session and a full sign-off run of the head follow it.
+- The DRC repair step makes the head's route worse, not better, and the cause of the jump in its first iteration is not found. The final step must extract in a session of its own and read the parasitics back, since a detailed route after ``extract_parasitics`` in the same session meets hundreds of thousands of violations. The final step, the GDS, the views one corner a session and a full sign-off run of the head wait on it.
 - The lane band carries nearly all cells and the SRAMs' wiring on M2 to M5. If the route cannot be closed, the remedies are a taller lane band (a macro band of other proportions or a different outline), or M6 for the head, which the plan does not allow.

@@ -94,4 +94,4 @@ The head's final step (``route_final.tcl``, which now reads the extracted wires 
     [INFO RSZ-0032] Inserted 125 hold buffers.
     repair: wires of 211 nets taken up
 
-The repair closed setup (+5.8 ps) with ten cells resized, nine of them to a faster Vt of the same footprint, and hold (+5.1 ps) with 125 buffers. The incremental detailed route then counted ``Completing 10% with 438474 violations`` in its first iteration, with the fill placed again by either the head's recipe or the top's own, and was stopped. The cause is not found. The Vt swaps alone would need no new routing; the hold buffers do.
+The repair closed setup (+5.8 ps) with ten cells resized, nine of them to a faster Vt of the same footprint, and hold (+5.1 ps) with 125 buffers. The incremental detailed route then counted ``Completing 10% with 438474 violations`` in its first iteration, with the fill placed again by either the head's recipe or the top's own, and was stopped. Probes on the routed top found the cause (record *Head layout on the outline from its first placement*): one detailed-route iteration after only an incremental global route counted 102 violations early on, and 440,014 once ``extract_parasitics`` had run in the same session. The step must extract in a session of its own. The Vt swaps alone would need no new routing; the hold buffers do.
