@@ -174,12 +174,12 @@ One row a run that decided something. Setup figures are at SS with 5% OCV and th
    * - head on the outline from its first placement
      - head
      - a3106b8
-     - detailed route, 24 iterations; DRC repair running
+     - detailed route, 24 iterations; DRC repair stopped
      - +12.9 (estimated)
      - 0
      - +7.4 SS and FF in one session (estimated)
      - 0
-     - 233 after the 24th iteration; above 2,800 in the DRC repair's first round
+     - 233 after the 24th iteration; 2,456 after twelve iterations of the DRC repair's first round
      - die 31,184
      - head_outline.rst
    * - top on the grown head outline, head's early views

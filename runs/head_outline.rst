@@ -57,9 +57,9 @@ The repair step (``route_drc_repair.tcl``) then took up the wires around the 233
 
     drc repair round 1: 233 violations, wires of 724 nets taken up within 0.5 um
     drc repair: DRT-1231 on 2 pins, wires of 160 nets within 1 um of their cells taken up
-    10185 4786 4137 3531 3360 3050 2960 2883 2827 ...
+    10185 4786 4137 3531 3360 3050 2960 2883 2827 2735 2546 2456
 
-The incremental route met 10,185 violations in its first iteration, far more than the nets taken up can account for, and was still above 2,800 after nine, when this record was written. The top's repair on extracted wires met the same kind of jump (record *Top layout on the grown head outline*). A probe on the routed top, with nothing changed but an incremental global route and one detailed-route iteration, counted 102 violations early in that iteration; with all fill removed and placed again as well (every fill cell came back as the same master at the same place), 112; with only ``extract_parasitics`` run before them in the same session, 440,014. The top's jump therefore comes from the extraction in the session that routes, which the final step does; in the head's DRC repair step, which extracts nothing, the jump has another cause, not found.
+The incremental route met 10,185 violations in its first iteration, far more than the nets taken up can account for, and was still at 2,456 after twelve of the round's 16 iterations. It was stopped there, so the head has no database after the repair step. The top's repair on extracted wires met the same kind of jump (record *Top layout on the grown head outline*). A probe on the routed top, with nothing changed but an incremental global route and one detailed-route iteration, counted 102 violations early in that iteration; with all fill removed and placed again as well (every fill cell came back as the same master at the same place), 112; with only ``extract_parasitics`` run before them in the same session, 440,014. The top's jump therefore comes from the extraction in the session that routes, which the final step does; in the head's DRC repair step, which extracts nothing, the jump has another cause, not found.
 
 Open
 ----
