@@ -44,7 +44,7 @@ $(HEAD_BUILD)/drc_repair.stamp: flow-stamps $(HEAD_BUILD)/5_2_route.odb $(HEAD_B
 
 $(HEAD_BUILD)/final_route.stamp: flow-stamps $(HEAD_BUILD)/5_route.odb
 	$(call content_stamp,$(HEAD_BUILD)/5_route.odb $(HEAD_ROUTE_SETUP) flow/scripts/route_detail_procs.tcl flow/scripts/route_drc_procs.tcl \
-		flow/scripts/route_final.tcl flow/scripts/net_names.tcl,$(HEAD_ROUTE_THREADS))
+		flow/scripts/extract.tcl flow/scripts/route_final.tcl flow/scripts/net_names.tcl,$(HEAD_ROUTE_THREADS))
 
 $(HEAD_BUILD)/final.stamp: flow-stamps $(HEAD_BUILD)/6_final.odb
 	$(call content_stamp,$(HEAD_BUILD)/6_final.odb $(HEAD_KLAYOUT_TECH) $(HEAD_GDS_LIBRARIES) \
@@ -123,8 +123,14 @@ $(HEAD_BUILD)/reports/5_2_route/drc.rpt: $(HEAD_BUILD)/5_2_route.odb
 $(HEAD_BUILD)/5_route.odb: $(HEAD_BUILD)/drc_repair.stamp
 	$(call head_route_kept,drc_repair,$(HEAD_BUILD)/5_2_route.odb,5_route,INPUT_DRC=$(HEAD_BUILD)/reports/5_2_route/drc.rpt)
 
+# The wires are extracted in a session of their own: a detailed route in
+# the session that extracted them meets violations by the hundred thousand.
 $(HEAD_BUILD)/6_final.odb: $(HEAD_BUILD)/final_route.stamp
-	$(call head_route_kept,final,$(HEAD_BUILD)/5_route.odb,6_final)
+	@mkdir -p $(HEAD_BUILD)/logs
+	$(FLOW_ENV) INPUT_DB=$(HEAD_BUILD)/5_route.odb OUTPUT_SPEF=$(HEAD_BUILD)/5_route.spef \
+		openroad -exit -no_init -no_splash -threads $(HEAD_ROUTE_THREADS) flow/scripts/extract.tcl \
+		> $(HEAD_BUILD)/logs/5_3_extract.log 2>&1 || { tail -20 $(HEAD_BUILD)/logs/5_3_extract.log; exit 1; }
+	$(call head_route_kept,final,$(HEAD_BUILD)/5_route.odb,6_final,PARASITICS=$(HEAD_BUILD)/5_route.spef)
 	$(call net_names,$@)
 
 # FINAL FILES

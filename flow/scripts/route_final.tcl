@@ -1,34 +1,51 @@
-# Head routing, last step: timing repair on extracted wires, and the final
-# database.
-source $::env(FLOW_SCRIPTS)/route_setup.tcl
+# Routing, last step: timing repair on extracted wires, and the final
+# database. The top runs it in its own session (ROUTE_SETUP).
+if {[info exists ::env(ROUTE_SETUP)]} {
+  source $::env(FLOW_SCRIPTS)/$::env(ROUTE_SETUP)
+} else {
+  source $::env(FLOW_SCRIPTS)/route_setup.tcl
+}
 source $::env(FLOW_SCRIPTS)/route_detail_procs.tcl
 source $::env(FLOW_SCRIPTS)/route_drc_procs.tcl
+
+# FILL
+# Placed again with the recipe the level used before detailed routing, so
+# that every gap the repair left alone gets the same cells.
+proc refill {} {
+  if {![info exists ::env(ROUTE_SETUP)]} {
+    place_fill
+    return
+  }
+  unset_dont_use [get_lib_cells */FILLERxp5_ASAP7_75t_*]
+  set fill_cells {}
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    foreach vt {L R SL} {
+      lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement -prefix DECAP_ $fill_cells
+  global_connect
+  check_placement
+}
 
 # REPAIR ON EXTRACTED WIRES
 # The global route's estimate left a few paths off by tens of ps. Setup
 # and hold are repaired once more on the extracted wires. The wires of
 # every net on a new, resized or moved cell are taken up, and those nets
 # are routed again among fresh fill.
-# extract_parasitics annotates one corner only, and the top's trial of this
-# step, with both corners loaded, saw no setup miss where the slow corner
-# alone read -39.5 ps. The extracted wires are written out and read back for
-# each corner (the kit has one set of extraction rules).
-proc annotate_extracted {} {
-  global report_dir
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $report_dir/extracted.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $report_dir/extracted.spef
-  }
+# The wires are extracted in a session of their own (extract.tcl) and read
+# here into each corner. A detailed route in the session that ran
+# extract_parasitics met 440,014 violations on the clean routed top, and
+# extract_parasitics annotates one corner only.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(PARASITICS)
 }
-
-define_process_corner -ext_model_index 0 X
-annotate_extracted
 puts "before repair:"
 report_worst_slack -max
 report_worst_slack -min
 set before [cell_places]
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_dont_use [get_lib_cells */HB*_ASAP7*]
 repair_timing -hold -hold_margin 5
@@ -52,17 +69,13 @@ if {$changed} {
     }
   }
   puts "repair: wires of $touched nets taken up"
-  place_fill
+  refill
 }
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 set violations 0
 if {$changed} {
   set violations [repair_violations [route_repair_round 16] 3]
-  annotate_extracted
 }
-puts "after repair:"
-report_worst_slack -max
-report_worst_slack -min
 
 # FINAL DATABASE
 # Every cell on its supplies and legal, as sign-off reads it. With
