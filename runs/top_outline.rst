@@ -95,3 +95,5 @@ The head's final step (``route_final.tcl``, which now reads the extracted wires 
     repair: wires of 211 nets taken up
 
 The repair closed setup (+5.8 ps) with ten cells resized, nine of them to a faster Vt of the same footprint, and hold (+5.1 ps) with 125 buffers. The incremental detailed route then counted ``Completing 10% with 438474 violations`` in its first iteration, with the fill placed again by either the head's recipe or the top's own, and was stopped. Probes on the routed top found the cause (record *Head layout on the outline from its first placement*): one detailed-route iteration after only an incremental global route counted 102 violations early on, and 440,014 once ``extract_parasitics`` had run in the same session. The step must extract in a session of its own. The Vt swaps alone would need no new routing; the hold buffers do.
+
+With the extraction moved to a session of its own (``extract.tcl``, commit 7c1f984), the same repair ran again in scratch: ``repair_design`` mended 17 slew violations (9 buffers, 9 resizes), setup closed at +5.8 ps and hold at +5.1 ps (127 hold buffers), and the wires of 552 nets were taken up. The incremental route then started at 294 violations early in its first iteration instead of 438,474, but ended that iteration at 2,836 and the next at 1,623 (23 and 14 minutes), met DRT-1231 on one pin, took up 54 more nets and began again. It was stopped there for the end of the session, so the top's make flow has no repair stage yet and the routed top above, with its misses, stands.
