@@ -12,6 +12,18 @@ HEAD_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 HEAD_ROUTE_THREADS := 8
 HEAD_ROUTE_SETUP = $(HEAD_SDC) flow/scripts/corners.tcl flow/scripts/clock_tree.tcl flow/scripts/route_setup.tcl
 
+# Neither the DRC repair's rounds nor the final step's repair run on the head
+# (run record "Head layout on the outline from its first placement"). On the
+# 233 violations that the detailed route leaves, the first round took up 884
+# nets and still had 2,456 violations after twelve iterations. The final
+# step's repair on extracted wires (135 slew repairs, 5 setup resizes and 3
+# hold buffers, 151 nets taken up) sent the router into its first iteration
+# with 3,737 violations at 30%, and stopped it on DRT-1231 at two scan-enable
+# pins that no repair had touched. The head goes to its GDS as the detailed
+# route left it, its violations and misses listed as open items.
+HEAD_DRC_REPAIR_ROUNDS := 0
+HEAD_FINAL_REPAIR := 0
+
 HEAD_VIEWS := $(HEAD_BUILD)/lae_head.lef $(HEAD_VIEW_CORNERS:%=$(HEAD_BUILD)/lae_head_%.lib)
 
 .PHONY: cts-head route-head final-head views-head
@@ -40,11 +52,12 @@ $(HEAD_BUILD)/detail_route.stamp: flow-stamps $(HEAD_BUILD)/5_1_grt.odb
 
 $(HEAD_BUILD)/drc_repair.stamp: flow-stamps $(HEAD_BUILD)/5_2_route.odb $(HEAD_BUILD)/reports/5_2_route/drc.rpt
 	$(call content_stamp,$(HEAD_BUILD)/5_2_route.odb $(HEAD_BUILD)/reports/5_2_route/drc.rpt $(HEAD_ROUTE_SETUP) \
-		flow/scripts/route_detail_procs.tcl flow/scripts/route_drc_procs.tcl flow/scripts/route_drc_repair.tcl,$(HEAD_ROUTE_THREADS))
+		flow/scripts/route_detail_procs.tcl flow/scripts/route_drc_procs.tcl flow/scripts/route_drc_repair.tcl,$(HEAD_ROUTE_THREADS) $(HEAD_DRC_REPAIR_ROUNDS))
 
 $(HEAD_BUILD)/final_route.stamp: flow-stamps $(HEAD_BUILD)/5_route.odb
-	$(call content_stamp,$(HEAD_BUILD)/5_route.odb $(HEAD_ROUTE_SETUP) flow/scripts/route_detail_procs.tcl flow/scripts/route_drc_procs.tcl \
-		flow/scripts/extract.tcl flow/scripts/route_final.tcl flow/scripts/net_names.tcl,$(HEAD_ROUTE_THREADS))
+	$(call content_stamp,$(HEAD_BUILD)/5_route.odb $(HEAD_BUILD)/reports/5_route/drc.rpt $(HEAD_ROUTE_SETUP) \
+		flow/scripts/route_detail_procs.tcl flow/scripts/route_drc_procs.tcl \
+		flow/scripts/extract.tcl flow/scripts/route_final.tcl flow/scripts/net_names.tcl,$(HEAD_ROUTE_THREADS) $(HEAD_FINAL_REPAIR) $(HEAD_DRC_REPAIR_ROUNDS))
 
 $(HEAD_BUILD)/final.stamp: flow-stamps $(HEAD_BUILD)/6_final.odb
 	$(call content_stamp,$(HEAD_BUILD)/6_final.odb $(HEAD_KLAYOUT_TECH) $(HEAD_GDS_LIBRARIES) \
@@ -121,7 +134,8 @@ $(HEAD_BUILD)/reports/5_2_route/drc.rpt: $(HEAD_BUILD)/5_2_route.odb
 	test -f $@
 
 $(HEAD_BUILD)/5_route.odb: $(HEAD_BUILD)/drc_repair.stamp
-	$(call head_route_kept,drc_repair,$(HEAD_BUILD)/5_2_route.odb,5_route,INPUT_DRC=$(HEAD_BUILD)/reports/5_2_route/drc.rpt)
+	$(call head_route_kept,drc_repair,$(HEAD_BUILD)/5_2_route.odb,5_route,INPUT_DRC=$(HEAD_BUILD)/reports/5_2_route/drc.rpt \
+		DRC_REPAIR_ROUNDS=$(HEAD_DRC_REPAIR_ROUNDS))
 
 # The wires are extracted in a session of their own: a detailed route in
 # the session that extracted them meets violations by the hundred thousand.
@@ -130,7 +144,8 @@ $(HEAD_BUILD)/6_final.odb: $(HEAD_BUILD)/final_route.stamp
 	$(FLOW_ENV) INPUT_DB=$(HEAD_BUILD)/5_route.odb OUTPUT_SPEF=$(HEAD_BUILD)/5_route.spef \
 		openroad -exit -no_init -no_splash -threads $(HEAD_ROUTE_THREADS) flow/scripts/extract.tcl \
 		> $(HEAD_BUILD)/logs/5_3_extract.log 2>&1 || { tail -20 $(HEAD_BUILD)/logs/5_3_extract.log; exit 1; }
-	$(call head_route_kept,final,$(HEAD_BUILD)/5_route.odb,6_final,PARASITICS=$(HEAD_BUILD)/5_route.spef)
+	$(call head_route_kept,final,$(HEAD_BUILD)/5_route.odb,6_final,PARASITICS=$(HEAD_BUILD)/5_route.spef \
+		INPUT_DRC=$(HEAD_BUILD)/reports/5_route/drc.rpt FINAL_REPAIR=$(HEAD_FINAL_REPAIR) DRC_REPAIR_ROUNDS=$(HEAD_DRC_REPAIR_ROUNDS))
 	$(call net_names,$@)
 
 # FINAL FILES

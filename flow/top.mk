@@ -2,7 +2,7 @@
 TOP_BUILD := $(BUILD)/lae_top
 TOP_NETLIST ?= $(TOP_BUILD)/1_synth.v
 TOP_SDC := flow/constraints/lae_top.func.sdc
-TOP_THREADS ?= 4
+TOP_THREADS ?= 7
 TOP_OPENROAD = openroad -exit -no_init -no_splash -threads $(TOP_THREADS)
 
 # The head's own abstract once its flow has written it, else a placeholder of

@@ -1,13 +1,15 @@
 # Head routing, fourth step: the detailed route's last violations repaired on
-# the routed database, in up to three rounds (route_detail_procs). Ends with
-# no violation, or stops with the database kept as .failed.
+# the routed database, in as many rounds as DRC_REPAIR_ROUNDS gives
+# (route_drc_procs). Ends with no violation, or stops with the database kept
+# as .failed. With no rounds the step only counts and places what the
+# detailed route left.
 source $::env(FLOW_SCRIPTS)/route_setup.tcl
 source $::env(FLOW_SCRIPTS)/route_detail_procs.tcl
 source $::env(FLOW_SCRIPTS)/route_drc_procs.tcl
 
 file copy -force $::env(INPUT_DRC) $report_dir/drc.rpt
 set violations [llength [read_violations $report_dir/drc.rpt]]
-set violations [repair_violations $violations 3]
+set violations [repair_violations $violations $::env(DRC_REPAIR_ROUNDS)]
 set file [open $report_dir/drc_count.txt w]
 puts $file "detailed route violations $violations"
 close $file

@@ -37,6 +37,9 @@ proc refill {} {
 # here into each corner. A detailed route in the session that ran
 # extract_parasitics met 440,014 violations on the clean routed top, and
 # extract_parasitics annotates one corner only.
+# FINAL_REPAIR = 0 leaves the database as routed: the step then only checks
+# it and writes it, with the violations that the step before left
+# (INPUT_DRC).
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(PARASITICS)
 }
@@ -45,14 +48,33 @@ report_worst_slack -max
 report_worst_slack -min
 set before [cell_places]
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
-unset_dont_use [get_lib_cells */HB*_ASAP7*]
-repair_timing -hold -hold_margin 5
+if {$::env(FINAL_REPAIR)} {
+  repair_design
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+  unset_dont_use [get_lib_cells */HB*_ASAP7*]
+  repair_timing -hold -hold_margin 5
+} else {
+  puts "repair: none (FINAL_REPAIR = 0)"
+}
 set changed [expr {[cell_places] ne $before}]
 if {$changed} {
   remove_fillers
+  # Cells that the repair left as they were are locked while the new and
+  # resized ones are legalized, so that only those move. Legalized freely,
+  # the top's 146 changed cells moved neighbours enough to take up 552 nets.
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [cell_place $inst]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
   detailed_placement -max_displacement {60 60}
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
   check_placement
   set touched 0
   foreach inst [$block getInsts] {
@@ -72,10 +94,14 @@ if {$changed} {
   refill
 }
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
-set violations 0
+file copy -force $::env(INPUT_DRC) $report_dir/drc.rpt
+set violations [llength [read_violations $report_dir/drc.rpt]]
 if {$changed} {
-  set violations [repair_violations [route_repair_round 16] 3]
+  set violations [repair_violations [route_repair_round 16] $::env(DRC_REPAIR_ROUNDS)]
 }
+set file [open $report_dir/drc_count.txt w]
+puts $file "detailed route violations $violations"
+close $file
 
 # FINAL DATABASE
 # Every cell on its supplies and legal, as sign-off reads it. With
