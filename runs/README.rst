@@ -193,3 +193,14 @@ One row a run that decided something. Setup figures are at SS with 5% OCV and th
      - 0
      - die 312,158
      - top_outline.rst
+   * - head to GDS as routed, full sign-off run
+     - head
+     - 6f86799
+     - GDS and views; ``signoff run --record``: 15 passed, open routing, drc, lvs, slack, electrical
+     - -31.0 (extracted)
+     - -41.1
+     - +3.4 FF, +25.5 SS (extracted)
+     - 0
+     - 233 in routing, 46 in the deck
+     - die 31,184, cells 8,630
+     - head_final.rst
