@@ -25,7 +25,7 @@ include signoff/signoff.mk
 # The two sign-off levels and the head's placement are independent and run
 # side by side, 4 + 4 + 8 threads.
 ci:
-	$(MAKE) model sim four-state
+	$(MAKE) rtl-freeze model sim four-state
 	$(MAKE) -j 3 ci-signoff-lae_head ci-signoff-lae_top ci-place-head
 	$(MAKE) early check-targets
 

@@ -60,6 +60,7 @@ signoff:
 	$(MAKE) --no-print-directory scan-shift-head SCAN_HEAD_NETLIST=$(HEAD_FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory scan-shift-top || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
+	$(MAKE) --no-print-directory rtl-freeze || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory slvt-share || status=1; \
 	$(MAKE) --no-print-directory check-targets HEAD_EARLY_DB=$(HEAD_BUILD)/6_final.odb || status=1; \
