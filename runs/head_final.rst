@@ -29,7 +29,7 @@ Two trials in scratch folders, from the same routed database, each at 6 to 7 thr
 
   Its route met 3,737 violations at 30% of the first iteration and the same two DRT-1231 errors; the step then took up 154 nets around the two cells and began again. It was stopped there.
 
-The DRC repair step of the run before had met the same two pins (``DRT-1231 on 2 pins``) in its first round. Each rerouting of the routed head so far has stopped on them, which is why the repairs make the route worse. Why the router finds no access point on these two pins only when it starts from a routed database was not found.
+The DRC repair step of the run before had met the same two pins (``DRT-1231 on 2 pins``) in its first round. Each rerouting of the routed head so far has met them. What blocks them is taken up in the last section of this record.
 
 Change
 ------
@@ -85,3 +85,22 @@ The nine failed checks failed only on their pending rows, which described the gl
 - electrical: ``slew/func/SS | 433 pins over; worst wire6792/A 0.4394 ns (at most 0.32)``, 32 at TT and 27 at FF, the same in shift mode.
 
 Passed: lock, placement, size, structure, grid, design, equiv, crossings, rtl, bench, coverage, macros, gatesim, mutants and goals. The shorts and the deck's markers come from the route's leftovers; the strap's via stacks at the mouth of channel B are the first thing to change for a clean route.
+
+Afterwards: the wires over the two flops taken up
+-------------------------------------------------
+
+A third trial in scratch, from the same routed database, looked at what lies over the two flops. SDFHx1's SE pin has an M2 shape of its own 0.036 to 0.054 um above the cell's edge, and the routed database holds one preferred access point for each. The wires of the 18 nets with M1 or M2 shapes over either flop (both SE nets among them) were taken up, and the router's own iterations run again at 7 threads, with no other change::
+
+    taken up: 18 nets over the two scan flops
+    233 (start)  419 251 243 222 ... 221 219 (iterations 0 to 6)
+    continued route: 219
+
+No DRT-1231 was met, and each iteration took 2.5 minutes or less, against 10 to 50 minutes at the end of the first route. The repairs' own handling of DRT-1231 took up the nets on cells within 1 um of the flop, not the wires crossing it, which is why they kept meeting it. Taking up the wires that cross a cell is the change that the DRC repair and the final step's repair need before they can run on the head; it is not in the flow yet.
+
+A fourth trial ran the final step's repair on extracted wires with that take-up added: the wires crossing each new, resized or moved cell, and those crossing the cell of any pin that DRT-1231 names. The repair was the same as in the second trial (135 slew repairs, 5 setup resizes, 3 hold buffers)::
+
+    repair: wires of 151 nets taken up, and of 374 nets over 129 changed cells
+    drc repair: DRT-1231, wires of 14 nets over 2 cells taken up
+    20575 8948 8290 7838 7690 7610 7551 7439 7392 (iterations 0 to 8, stopped)
+
+DRT-1231 came once more and was cleared by the take-up, but routing the 539 nets again in the lane band is nearly as hard as the first route: the router leaves nets that already have wires alone in its first three iterations and routes the taken-up ones around them, and the count then stalls near 7,400. A repair on the routed head needs far fewer changed cells, or room in the lane band.
