@@ -103,4 +103,4 @@ A fourth trial ran the final step's repair on extracted wires with that take-up 
     drc repair: DRT-1231, wires of 14 nets over 2 cells taken up
     20575 8948 8290 7838 7690 7610 7551 7439 7392 (iterations 0 to 8, stopped)
 
-DRT-1231 came once more and was cleared by the take-up, but routing the 539 nets again in the lane band is nearly as hard as the first route: the router leaves nets that already have wires alone in its first three iterations and routes the taken-up ones around them, and the count then stalls near 7,400. A repair on the routed head needs far fewer changed cells, or room in the lane band.
+DRT-1231 came once more and was cleared by the take-up, but routing the 539 nets again in the lane band is nearly as hard as the first route: the taken-up nets are routed among the wires that stand, and the count stalls near 7,400. A repair on the routed head needs far fewer changed cells, or room in the lane band.
