@@ -204,3 +204,36 @@ One row a run that decided something. Setup figures are at SS with 5% OCV and th
      - 233 in routing, 46 in the deck
      - die 31,184, cells 8,630
      - head_final.rst
+   * - top on the head's final views, full sign-off run with the heads' layout
+     - top
+     - 6f86799
+     - GDS with the heads; ``signoff run --record``: 21 passed, open slack, electrical, clocks, ir, drc, levels
+     - -15.7 (extracted)
+     - -59.9
+     - -15.0 FF, +18.4 TT, +32.5 SS (extracted)
+     - 0 (no congested gcell)
+     - 0 in routing; 76 in the deck, inside the heads
+     - die 312,158, cells 9,569 outside the heads
+     - top_final.rst
+   * - flat timing across the hierarchy, both modes
+     - both
+     - 6f86799
+     - sta on both final netlists and SPEFs
+     - -118.5
+     - -
+     - -30.5 FF
+     - -
+     - -
+     - -
+     - top_final.rst
+   * - RTL freeze
+     - both
+     - 13e22b0
+     - freeze list and check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - head 31,184.4, die 312,157.8
+     - rtl_freeze.rst

@@ -15,15 +15,16 @@ lae_head,timed_endpoints,34088
 lae_head,wire_length_um,530985
 lae_top,bench_conv_macs_per_cycle,192
 lae_top,bench_token_layer_cycles,128
-lae_top,cell_area_um2,9326.59
-lae_top,core_area_um2,300248
-lae_top,die_area_um2,301807
+lae_top,cell_area_um2,9569.29
+lae_top,core_area_um2,310578
+lae_top,die_area_um2,312158
 lae_top,excepted_endpoints,1242
 lae_top,exceptions,16
-lae_top,hold_slack_ns,-0.021
+lae_top,hold_slack_ns,-0.015045
 lae_top,max_delays_ns,1.25
 lae_top,period_ns,1.25
-lae_top,setup_slack_ns,-0.039459
+lae_top,power_mw,487.761
+lae_top,setup_slack_ns,-0.015709
 lae_top,synth_cells,41384
 lae_top,timed_endpoints,36854
-lae_top,wire_length_um,981108
+lae_top,wire_length_um,1.00885e+06
