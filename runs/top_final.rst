@@ -111,3 +111,13 @@ Power and LVS failed only on their pending rows (``nothing fails under the pendi
 - levels: ``lae_head: .../signoff_full/lae_head/report.json says FAIL``.
 
 Passed: lock, placement, size, design, structure, grid, bench, coverage, equiv, crossings, macros, parasitics, corners, gatesim, constrained, exceptions, sdc, rtl, routing, mutants and goals. The top's LVS is clean with the heads' layout in the GDS.
+
+Other project checks on the final netlists
+------------------------------------------
+
+``make slvt-share``::
+
+    PASS SLVT 10400 of 62091 cells, 16.7% (limit 28.0%), LVT 14107, RVT 37584, SRAM 0, in .../lae_head/6_final.v
+    PASS SLVT 1593 of 61588 cells, 2.6% (limit 28.0%), LVT 24956, RVT 35039, SRAM 0, in .../lae_top/6_final.v
+
+``make four-state`` (``FOUR-STATE PASS``) and ``make check-targets`` on the head's final database (``TARGETS PASS``) passed as well.
