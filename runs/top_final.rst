@@ -1,7 +1,7 @@
 Top on the head's final views, and its first full sign-off run with the heads' layout
 =====================================================================================
 
-Run: ``make route-top final-top`` at commit 6f86799 (``TOP_THREADS`` = 7), against the head's final views and GDS of run *Head to GDS and its first full sign-off run*, then ``signoff run signoff/lae_top.toml -j 8 --record``. The top's floorplan, pins and netlist were those of run *Top layout on the grown head outline*: the head's final abstract is the early one byte for byte, so the flow started again at placement, where the head's timing views come in. Figures are the tools' own lines from the top's logs and reports.
+Run: ``make route-top final-top`` at commit 6f86799 (the steps of ``make signoff`` were run one at a time this session: the head's ``final-head views-head``, then the top's, then each level's ``signoff run``, then the project scripts; ``make signoff`` was not run as one command) (``TOP_THREADS`` = 7), against the head's final views and GDS of run *Head to GDS and its first full sign-off run*, then ``signoff run signoff/lae_top.toml -j 8 --record``. The top's floorplan, pins and netlist were those of run *Top layout on the grown head outline*: the head's final abstract is the early one byte for byte, so the flow started again at placement, where the head's timing views come in. Figures are the tools' own lines from the top's logs and reports.
 
 Layout
 ------
