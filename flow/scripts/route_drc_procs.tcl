@@ -91,15 +91,91 @@ proc take_up_wires {violations window} {
   return $taken
 }
 
+# WIRES CROSSING A CELL
+# The nets whose wires on M1 or M2, or whose vias from them, cross any of
+# the boxes (database units). A pin can lose its access under such wires: on
+# the routed head, SDFHx1's SE pin, which has an M2 shape of its own, found
+# none until the 18 nets crossing its two flops were taken up.
+proc wire_layer_box {pshape} {
+  set shape [odb::dbWirePathShape_shape_get $pshape]
+  if {[$shape isVia]} {
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      set via [$shape getVia]
+    }
+    set layer [[$via getBottomLayer] getName]
+  } else {
+    set layer [[$shape getTechLayer] getName]
+  }
+  return [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+}
+
+proc nets_crossing {boxes} {
+  global block
+  set found {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set pshape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $paths begin $wire
+    set hit 0
+    while {!$hit && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $pshape]} {
+        lassign [wire_layer_box $pshape] layer x1 y1 x2 y2
+        if {$layer ni {M1 M2}} {
+          continue
+        }
+        foreach box $boxes {
+          lassign $box bx1 by1 bx2 by2
+          if {$x2 > $bx1 && $x1 < $bx2 && $y2 > $by1 && $y1 < $by2} {
+            set hit 1
+            break
+          }
+        }
+        if {$hit} {
+          break
+        }
+      }
+    }
+    if {$hit} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+# Takes up the wires of every net that crosses one of the cells; returns
+# how many.
+proc take_up_crossing {insts} {
+  set boxes {}
+  foreach inst $insts {
+    set bbox [$inst getBBox]
+    lappend boxes [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+  }
+  set taken 0
+  foreach net [nets_crossing $boxes] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr taken
+    }
+  }
+  return $taken
+}
+
 # The detailed route of a repair round. Where it stops with DRT-1231 (a pin
-# without an access point), the wires standing around the pin's cell block
-# every access to it: in a trial on a routed head, taking up the nets near
-# one violation left a flop's SE pin with none. The pin's net and the small
-# nets within 1 um of its cell (2 and 3 um in later attempts) are then taken
-# up too, and the route runs again, up to three times.
+# without an access point), other nets' wires cross the pin's cell and block
+# every access to it. Their wires are taken up, and the route runs again, up
+# to three times. (Taking up the nets on cells within 1 um instead, as
+# before, left the same pins blocked in every trial on the routed head.)
 proc route_repair_round {end_iteration} {
   global block
-  set dbu [$block getDbUnitsPerMicron]
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     if {![catch {route_in_detail $end_iteration} result]} {
       return $result
@@ -119,19 +195,17 @@ proc route_repair_round {end_iteration} {
     if {$pins eq {}} {
       error "DRT-1231 without a pin named in the log: $result"
     }
-    set around {}
+    set insts {}
     foreach pin [lsort -unique $pins] {
       set iterm [$block findITerm $pin]
       if {$iterm eq "NULL"} {
         error "DRT-1231 names $pin, which is not in the database"
       }
-      set bbox [[$iterm getInst] getBBox]
-      lappend around [dict create type access nets [list [[$iterm getNet] getName]] insts {} layer {} \
-        box [list [expr {[$bbox xMin] / double($dbu)}] [expr {[$bbox yMin] / double($dbu)}] \
-                  [expr {[$bbox xMax] / double($dbu)}] [expr {[$bbox yMax] / double($dbu)}]]]
+      lappend insts [$iterm getInst]
     }
-    set taken [take_up_wires $around $attempt]
-    puts "drc repair: DRT-1231 on [llength [lsort -unique $pins]] pins, wires of $taken nets within $attempt um of their cells taken up"
+    set insts [lsort -unique $insts]
+    set taken [take_up_crossing $insts]
+    puts "drc repair: DRT-1231 on [llength [lsort -unique $pins]] pins, wires of $taken nets crossing their [llength $insts] cells taken up"
   }
   error "detailed route stopped with DRT-1231 three times"
 }

@@ -90,7 +90,19 @@ if {$changed} {
       }
     }
   }
-  puts "repair: wires of $touched nets taken up"
+  # New, resized and moved cells land on wires that stand; the nets that
+  # cross them are taken up too (on the routed head, 374 nets over 129
+  # cells), so that the router does not meet their pins blocked.
+  set changed_insts {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[is_fill $inst] || ([dict exists $before $name] && [dict get $before $name] eq [cell_place $inst])} {
+      continue
+    }
+    lappend changed_insts $inst
+  }
+  set crossing [take_up_crossing $changed_insts]
+  puts "repair: wires of $touched nets taken up, and of $crossing nets crossing [llength $changed_insts] changed cells"
   refill
 }
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
