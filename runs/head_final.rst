@@ -95,7 +95,7 @@ A third trial in scratch, from the same routed database, looked at what lies ove
     233 (start)  419 251 243 222 ... 221 219 (iterations 0 to 6)
     continued route: 219
 
-No DRT-1231 was met, and each iteration took 2.5 minutes or less, against 10 to 50 minutes at the end of the first route. The repairs' own handling of DRT-1231 took up the nets on cells within 1 um of the flop, not the wires crossing it, which is why they kept meeting it. Taking up the wires that cross a cell is the change that the DRC repair and the final step's repair need before they can run on the head; it is not in the flow yet.
+No DRT-1231 was met, and each iteration took 2.5 minutes or less, against 10 to 50 minutes at the end of the first route. The repairs' own handling of DRT-1231 took up the nets on cells within 1 um of the flop, not the wires crossing it, which is why they kept meeting it. Taking up the wires that cross a cell is the change that the DRC repair and the final step's repair need before they can run on the head; it was added to both after this run (commit 86f9075), and both stay off on the head.
 
 A fourth trial ran the final step's repair on extracted wires with that take-up added: the wires crossing each new, resized or moved cell, and those crossing the cell of any pin that DRT-1231 names. The repair was the same as in the second trial (135 slew repairs, 5 setup resizes, 3 hold buffers)::
 
