@@ -59,14 +59,6 @@ $(HEAD_BUILD)/final_route.stamp: flow-stamps $(HEAD_BUILD)/5_route.odb
 		flow/scripts/route_detail_procs.tcl flow/scripts/route_drc_procs.tcl \
 		flow/scripts/extract.tcl flow/scripts/route_final.tcl flow/scripts/net_names.tcl,$(HEAD_ROUTE_THREADS) $(HEAD_FINAL_REPAIR) $(HEAD_DRC_REPAIR_ROUNDS))
 
-$(HEAD_BUILD)/final.stamp: flow-stamps $(HEAD_BUILD)/6_final.odb
-	$(call content_stamp,$(HEAD_BUILD)/6_final.odb $(HEAD_KLAYOUT_TECH) $(HEAD_GDS_LIBRARIES) \
-		flow/scripts/corners.tcl flow/scripts/final.tcl)
-
-$(HEAD_BUILD)/views.stamp: flow-stamps $(HEAD_BUILD)/6_final.odb $(HEAD_BUILD)/6_final.spef
-	$(call content_stamp,$(HEAD_BUILD)/6_final.odb $(HEAD_BUILD)/6_final.spef $(HEAD_SDC) \
-		flow/scripts/corners.tcl flow/scripts/views.tcl flow/scripts/view_procs.tcl)
-
 $(HEAD_BUILD)/reports/%/timing.stamp: flow-stamps $(HEAD_BUILD)/%.odb
 	$(call content_stamp,$(HEAD_BUILD)/$*.odb $(HEAD_SDC) flow/scripts/corners.tcl flow/scripts/stage_report.tcl)
 
@@ -148,45 +140,60 @@ $(HEAD_BUILD)/6_final.odb: $(HEAD_BUILD)/final_route.stamp
 		INPUT_DRC=$(HEAD_BUILD)/reports/5_route/drc.rpt FINAL_REPAIR=$(HEAD_FINAL_REPAIR) DRC_REPAIR_ROUNDS=$(HEAD_DRC_REPAIR_ROUNDS))
 	$(call net_names,$@)
 
-# FINAL FILES
-# The layer map is the platform's own, in its KLayout technology. The LEF
-# paths of a .lyt count from the DEF's folder, so the copy is written there.
-$(HEAD_BUILD)/6_final.def: $(HEAD_BUILD)/final.stamp
-	@mkdir -p $(HEAD_BUILD)/logs $(HEAD_BUILD)/reports/6_final
-	$(FLOW_ENV) INPUT_DB=$(HEAD_BUILD)/6_final.odb SDC_FILE=$(HEAD_SDC) \
-		OUTPUT_DEF=$@.tmp OUTPUT_NETLIST=$(HEAD_BUILD)/6_final.v OUTPUT_SPEF=$(HEAD_BUILD)/6_final.spef \
-		IMAGE=$(HEAD_BUILD)/reports/6_final/routed.png QT_QPA_PLATFORM=offscreen \
-		$(HEAD_OPENROAD) flow/scripts/final.tcl > $(HEAD_BUILD)/logs/6_final.log 2>&1 \
-		|| { tail -30 $(HEAD_BUILD)/logs/6_final.log; exit 1; }
-	mv $@.tmp $@
+# FINAL FILES AND VIEWS
+# Written alike for the base head and the change order's (flow/eco.mk):
+# $(1) is the head's build folder, $(2) the openroad command. The layer map
+# is the platform's own, in its KLayout technology. The LEF paths of a .lyt
+# count from the DEF's folder, so the copy is written there. The views are
+# written one openroad session a corner: with several corners loaded, every
+# view gets the slow corner's clock-to-output. The LEF comes with the slow
+# view.
+define head_final_files
+$(1)/final.stamp: flow-stamps $(1)/6_final.odb
+	$$(call content_stamp,$(1)/6_final.odb $$(HEAD_KLAYOUT_TECH) $$(HEAD_GDS_LIBRARIES) \
+		flow/scripts/corners.tcl flow/scripts/final.tcl)
 
-$(HEAD_BUILD)/6_final.v $(HEAD_BUILD)/6_final.spef: $(HEAD_BUILD)/6_final.def
+$(1)/views.stamp: flow-stamps $(1)/6_final.odb $(1)/6_final.spef
+	$$(call content_stamp,$(1)/6_final.odb $(1)/6_final.spef $$(HEAD_SDC) \
+		flow/scripts/corners.tcl flow/scripts/views.tcl flow/scripts/view_procs.tcl)
 
-$(HEAD_BUILD)/lae_head.lyt: $(HEAD_KLAYOUT_TECH)
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-		--lef-files $(HEAD_LEFS) --reference-dir $(HEAD_BUILD)
+$(1)/6_final.def: $(1)/final.stamp
+	@mkdir -p $(1)/logs $(1)/reports/6_final
+	$$(FLOW_ENV) INPUT_DB=$(1)/6_final.odb SDC_FILE=$$(HEAD_SDC) \
+		OUTPUT_DEF=$$@.tmp OUTPUT_NETLIST=$(1)/6_final.v OUTPUT_SPEF=$(1)/6_final.spef \
+		IMAGE=$(1)/reports/6_final/routed.png QT_QPA_PLATFORM=offscreen \
+		$(2) flow/scripts/final.tcl > $(1)/logs/6_final.log 2>&1 \
+		|| { tail -30 $(1)/logs/6_final.log; exit 1; }
+	mv $$@.tmp $$@
 
-$(HEAD_BUILD)/6_final.gds: $(HEAD_BUILD)/6_final.def $(HEAD_BUILD)/lae_head.lyt
+$(1)/6_final.v $(1)/6_final.spef: $(1)/6_final.def
+
+$(1)/lae_head.lyt: $$(HEAD_KLAYOUT_TECH)
+	@mkdir -p $$(@D)
+	$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ \
+		--lef-files $$(HEAD_LEFS) --reference-dir $(1)
+
+$(1)/6_final.gds: $(1)/6_final.def $(1)/lae_head.lyt
 	GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=lae_head \
-		-rd in_def=$< -rd in_files="$(HEAD_GDS_LIBRARIES)" -rd seal_file= -rd out_file=$@.tmp.gds \
-		-rd tech_file=$(HEAD_BUILD)/lae_head.lyt -rd layer_map= \
-		-r $(FLOW_HOME)/util/def2stream.py > $(HEAD_BUILD)/logs/6_gds.log 2>&1 \
-		|| { tail -30 $(HEAD_BUILD)/logs/6_gds.log; exit 1; }
-	if grep -E '^\[ERROR\]|WARNING.*(not found|no via)' $(HEAD_BUILD)/logs/6_gds.log; then exit 1; fi
-	mv $@.tmp.gds $@
+		-rd in_def=$$< -rd in_files="$$(HEAD_GDS_LIBRARIES)" -rd seal_file= -rd out_file=$$@.tmp.gds \
+		-rd tech_file=$(1)/lae_head.lyt -rd layer_map= \
+		-r $$(FLOW_HOME)/util/def2stream.py > $(1)/logs/6_gds.log 2>&1 \
+		|| { tail -30 $(1)/logs/6_gds.log; exit 1; }
+	if grep -E '^\[ERROR\]|WARNING.*(not found|no via)' $(1)/logs/6_gds.log; then exit 1; fi
+	mv $$@.tmp.gds $$@
 
-# VIEWS
-# One openroad session a corner. With several corners loaded, every view gets
-# the slow corner's clock-to-output. The LEF comes with the slow view.
-$(HEAD_BUILD)/lae_head_%.lib: $(HEAD_BUILD)/views.stamp
-	@mkdir -p $(HEAD_BUILD)/logs
-	$(FLOW_ENV) CORNER=$* INPUT_DB=$(HEAD_BUILD)/6_final.odb INPUT_SPEF=$(HEAD_BUILD)/6_final.spef \
-		SDC_FILE=$(HEAD_SDC) VIEW_SDC=$(HEAD_BUILD)/lae_head.views.$*.sdc \
-		OUTPUT_LIB=$@.tmp OUTPUT_LEF=$(if $(filter slow,$*),$(HEAD_BUILD)/lae_head.lef.tmp) \
-		$(HEAD_OPENROAD) flow/scripts/views.tcl > $(HEAD_BUILD)/logs/views_$*.log 2>&1 \
-		|| { tail -30 $(HEAD_BUILD)/logs/views_$*.log; exit 1; }
-	$(if $(filter slow,$*),mv $(HEAD_BUILD)/lae_head.lef.tmp $(HEAD_BUILD)/lae_head.lef)
-	mv $@.tmp $@
+$(1)/lae_head_%.lib: $(1)/views.stamp
+	@mkdir -p $(1)/logs
+	$$(FLOW_ENV) CORNER=$$* INPUT_DB=$(1)/6_final.odb INPUT_SPEF=$(1)/6_final.spef \
+		SDC_FILE=$$(HEAD_SDC) VIEW_SDC=$(1)/lae_head.views.$$*.sdc \
+		OUTPUT_LIB=$$@.tmp OUTPUT_LEF=$$(if $$(filter slow,$$*),$(1)/lae_head.lef.tmp) \
+		$(2) flow/scripts/views.tcl > $(1)/logs/views_$$*.log 2>&1 \
+		|| { tail -30 $(1)/logs/views_$$*.log; exit 1; }
+	$$(if $$(filter slow,$$*),mv $(1)/lae_head.lef.tmp $(1)/lae_head.lef)
+	mv $$@.tmp $$@
+endef
+
+$(eval $(call head_final_files,$(HEAD_BUILD),$(HEAD_OPENROAD)))
 
 $(HEAD_BUILD)/lae_head.lef: $(HEAD_BUILD)/lae_head_slow.lib
 

@@ -28,14 +28,6 @@ $(ECO_HEAD)/eco.stamp: flow-stamps $(HEAD_BUILD)/6_final.odb $(HEAD_BUILD)/6_fin
 		$(HEAD_ROUTE_SETUP) flow/scripts/route_detail_procs.tcl flow/scripts/route_drc_procs.tcl \
 		flow/scripts/net_names.tcl flow/scripts/eco_head.tcl,$(ECO_THREADS) $(ECO_ROUTE_ITERATIONS))
 
-$(ECO_HEAD)/final.stamp: flow-stamps $(ECO_HEAD)/6_final.odb
-	$(call content_stamp,$(ECO_HEAD)/6_final.odb $(HEAD_KLAYOUT_TECH) $(HEAD_GDS_LIBRARIES) \
-		flow/scripts/corners.tcl flow/scripts/final.tcl)
-
-$(ECO_HEAD)/views.stamp: flow-stamps $(ECO_HEAD)/6_final.odb $(ECO_HEAD)/6_final.spef
-	$(call content_stamp,$(ECO_HEAD)/6_final.odb $(ECO_HEAD)/6_final.spef $(HEAD_SDC) \
-		flow/scripts/corners.tcl flow/scripts/views.tcl)
-
 $(ECO_HEAD)/reports/6_final/timing.stamp: flow-stamps $(ECO_HEAD)/6_final.odb $(ECO_HEAD)/6_final.spef
 	$(call content_stamp,$(ECO_HEAD)/6_final.odb $(ECO_HEAD)/6_final.spef $(HEAD_SDC) \
 		flow/scripts/corners.tcl flow/scripts/stage_report.tcl)
@@ -59,44 +51,11 @@ $(ECO_HEAD)/6_final.odb: $(ECO_HEAD)/eco.stamp
 
 $(ECO_HEAD)/scan_chains.txt: $(ECO_HEAD)/6_final.odb
 
-# FINAL FILES
-$(ECO_HEAD)/6_final.def: $(ECO_HEAD)/final.stamp
-	@mkdir -p $(ECO_HEAD)/logs $(ECO_HEAD)/reports/6_final
-	$(FLOW_ENV) INPUT_DB=$(ECO_HEAD)/6_final.odb SDC_FILE=$(HEAD_SDC) \
-		OUTPUT_DEF=$@.tmp OUTPUT_NETLIST=$(ECO_HEAD)/6_final.v OUTPUT_SPEF=$(ECO_HEAD)/6_final.spef \
-		IMAGE=$(ECO_HEAD)/reports/6_final/routed.png QT_QPA_PLATFORM=offscreen \
-		$(ECO_OPENROAD) flow/scripts/final.tcl > $(ECO_HEAD)/logs/6_final.log 2>&1 \
-		|| { tail -30 $(ECO_HEAD)/logs/6_final.log; exit 1; }
-	mv $@.tmp $@
-
-$(ECO_HEAD)/6_final.v $(ECO_HEAD)/6_final.spef: $(ECO_HEAD)/6_final.def
-
-$(ECO_HEAD)/lae_head.lyt: $(HEAD_KLAYOUT_TECH)
-	@mkdir -p $(@D)
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-		--lef-files $(HEAD_LEFS) --reference-dir $(ECO_HEAD)
-
-$(ECO_HEAD)/6_final.gds: $(ECO_HEAD)/6_final.def $(ECO_HEAD)/lae_head.lyt
-	GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=lae_head \
-		-rd in_def=$< -rd in_files="$(HEAD_GDS_LIBRARIES)" -rd seal_file= -rd out_file=$@.tmp.gds \
-		-rd tech_file=$(ECO_HEAD)/lae_head.lyt -rd layer_map= \
-		-r $(FLOW_HOME)/util/def2stream.py > $(ECO_HEAD)/logs/6_gds.log 2>&1 \
-		|| { tail -30 $(ECO_HEAD)/logs/6_gds.log; exit 1; }
-	if grep -E '^\[ERROR\]|WARNING.*(not found|no via)' $(ECO_HEAD)/logs/6_gds.log; then exit 1; fi
-	mv $@.tmp.gds $@
-
-# VIEWS
-# One session a corner, as for the base. The change moves no pin, so its
-# abstract must equal the base's, or the top would have to be built again.
-$(ECO_HEAD)/lae_head_%.lib: $(ECO_HEAD)/views.stamp
-	@mkdir -p $(ECO_HEAD)/logs
-	$(FLOW_ENV) CORNER=$* INPUT_DB=$(ECO_HEAD)/6_final.odb INPUT_SPEF=$(ECO_HEAD)/6_final.spef \
-		SDC_FILE=$(HEAD_SDC) VIEW_SDC=$(ECO_HEAD)/lae_head.views.$*.sdc \
-		OUTPUT_LIB=$@.tmp OUTPUT_LEF=$(if $(filter slow,$*),$(ECO_HEAD)/lae_head.lef.tmp) \
-		$(ECO_OPENROAD) flow/scripts/views.tcl > $(ECO_HEAD)/logs/views_$*.log 2>&1 \
-		|| { tail -30 $(ECO_HEAD)/logs/views_$*.log; exit 1; }
-	$(if $(filter slow,$*),mv $(ECO_HEAD)/lae_head.lef.tmp $(ECO_HEAD)/lae_head.lef)
-	mv $@.tmp $@
+# FINAL FILES AND VIEWS
+# As for the base (head_final_files in flow/backend.mk). The change moves no
+# pin, so its abstract must equal the base's, or the top would have to be
+# built again.
+$(eval $(call head_final_files,$(ECO_HEAD),$(ECO_OPENROAD)))
 
 $(ECO_HEAD)/lae_head.lef: $(ECO_HEAD)/lae_head_slow.lib $(HEAD_BUILD)/lae_head.lef
 	cmp $(HEAD_BUILD)/lae_head.lef $@ || { echo "eco: the changed head's abstract differs from the base's"; rm -f $@; exit 1; }

@@ -160,9 +160,10 @@ $(TOP_BUILD)/drc_repair.stamp: flow-stamps $(TOP_BUILD)/5_2_route.odb $(TOP_BUIL
 	$(call content_stamp,$(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/reports/5_2_route/drc.rpt $(TOP_ROUTE_SETUP) \
 		flow/scripts/route_detail_procs.tcl flow/scripts/route_drc_procs.tcl flow/scripts/top_route_drc_repair.tcl,)
 
-$(TOP_BUILD)/fill.stamp: flow-stamps $(TOP_BUILD)/5_route.odb $(TOP_HEAD_LIBS)
-	$(call content_stamp,$(TOP_BUILD)/5_route.odb $(TOP_ROUTE_SETUP) flow/scripts/top_route_fill.tcl \
-		flow/scripts/net_names.tcl,)
+$(TOP_BUILD)/final_route.stamp: flow-stamps $(TOP_BUILD)/5_route.odb $(TOP_HEAD_LIBS)
+	$(call content_stamp,$(TOP_BUILD)/5_route.odb $(TOP_BUILD)/reports/5_route/drc.rpt $(TOP_ROUTE_SETUP) \
+		flow/scripts/route_detail_procs.tcl flow/scripts/route_drc_procs.tcl flow/scripts/extract.tcl \
+		flow/scripts/route_final.tcl flow/scripts/net_names.tcl,$(TOP_FINAL_REPAIR) $(TOP_DRC_REPAIR_ROUNDS))
 
 $(TOP_BUILD)/final.stamp: flow-stamps $(TOP_BUILD)/6_final.odb
 	$(call content_stamp,$(TOP_BUILD)/6_final.odb flow/scripts/top_final.tcl,)
@@ -193,18 +194,18 @@ define top_route
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports/$(3)
 	$(TOP_ENV) $(TOP_LIB_ENV) INPUT_DB=$(2) REPORT_DIR=$(TOP_BUILD)/reports/$(3) OUTPUT_DB=$@.tmp $(4) \
 		LOG_FILE=$(TOP_BUILD)/logs/$(3).log \
-		$(TOP_OPENROAD) flow/scripts/top_route_$(1).tcl > $(TOP_BUILD)/logs/$(3).log 2>&1 \
+		$(TOP_OPENROAD) flow/scripts/$(1).tcl > $(TOP_BUILD)/logs/$(3).log 2>&1 \
 		|| test -f $@.tmp.failed || { tail -40 $(TOP_BUILD)/logs/$(3).log; exit 1; }
 	test -f $@.tmp || mv $@.tmp.failed $@.tmp
 	mv $@.tmp $@
 endef
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/global_route.stamp
-	$(call top_route,global,$(TOP_BUILD)/4_cts.odb,5_1_grt)
+	$(call top_route,top_route_global,$(TOP_BUILD)/4_cts.odb,5_1_grt)
 	cat $(TOP_BUILD)/reports/5_1_grt/overflow.txt
 
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/detail_route.stamp
-	$(call top_route,detail,$(TOP_BUILD)/5_1_grt.odb,5_2_route)
+	$(call top_route,top_route_detail,$(TOP_BUILD)/5_1_grt.odb,5_2_route)
 	cat $(TOP_BUILD)/reports/5_2_route/drc_count.txt
 
 $(TOP_BUILD)/reports/5_2_route/drc.rpt: $(TOP_BUILD)/5_2_route.odb
@@ -212,11 +213,29 @@ $(TOP_BUILD)/reports/5_2_route/drc.rpt: $(TOP_BUILD)/5_2_route.odb
 
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/drc_repair.stamp
 	rm -f $@.tmp.failed
-	$(call top_route,drc_repair,$(TOP_BUILD)/5_2_route.odb,5_route,INPUT_DRC=$(TOP_BUILD)/reports/5_2_route/drc.rpt)
+	$(call top_route,top_route_drc_repair,$(TOP_BUILD)/5_2_route.odb,5_route,INPUT_DRC=$(TOP_BUILD)/reports/5_2_route/drc.rpt)
 	cat $(TOP_BUILD)/reports/5_route/drc_count.txt
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/fill.stamp
-	$(call top_route,fill,$(TOP_BUILD)/5_route.odb,6_final)
+# Repair on extracted wires, as in the head (route_final): the wires are
+# extracted in a session of their own, then slew, setup and hold are
+# repaired on them, the changed cells' nets are routed again and the DRC
+# repair's rounds mend what that route leaves.
+TOP_FINAL_REPAIR := 1
+TOP_DRC_REPAIR_ROUNDS := 3
+
+$(TOP_BUILD)/reports/5_route/drc.rpt: $(TOP_BUILD)/5_route.odb
+	test -f $@
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/final_route.stamp
+	@mkdir -p $(TOP_BUILD)/logs
+	$(TOP_ENV) INPUT_DB=$(TOP_BUILD)/5_route.odb OUTPUT_SPEF=$(TOP_BUILD)/5_route.spef \
+		$(TOP_OPENROAD) flow/scripts/extract.tcl > $(TOP_BUILD)/logs/5_3_extract.log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/logs/5_3_extract.log; exit 1; }
+	rm -f $@.tmp.failed
+	$(call top_route,route_final,$(TOP_BUILD)/5_route.odb,6_final,ROUTE_SETUP=top_route_setup.tcl \
+		PARASITICS=$(TOP_BUILD)/5_route.spef INPUT_DRC=$(TOP_BUILD)/reports/5_route/drc.rpt \
+		FINAL_REPAIR=$(TOP_FINAL_REPAIR) DRC_REPAIR_ROUNDS=$(TOP_DRC_REPAIR_ROUNDS))
+	cat $(TOP_BUILD)/reports/6_final/drc_count.txt
 	$(call net_names,$@)
 
 # FINAL FILES

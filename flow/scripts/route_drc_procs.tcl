@@ -7,8 +7,8 @@
 # crowd (typically where a cell's M2 pins meet its neighbours' wires). Each
 # round takes up the wires of every signal net named in a violation and of
 # every small net (at most 32 pins, no clock) on a standard cell within a
-# window around it, and routes them again among the wires that stand, in a
-# window that widens from round to round. A violation between a macro's own
+# window around it or with a wire or via crossing that window, and routes
+# them again among the wires that stand. A violation between a macro's own
 # pin and its own supply strap cannot be mended so. The guides of the global route remain, so
 # the nets keep their corridors. Large nets stay: with the scan enable's
 # wires taken up (8,000 pins), the router stopped with DRT-1231 on one of its
@@ -71,6 +71,15 @@ proc take_up_wires {violations window} {
       }
     }
   }
+  # Wires that only pass through a window are taken up too, on every
+  # routing layer: at the state SRAMs' pin edges the violations stand among
+  # read-data wires that turn down past the macro's corner, and rerouting
+  # only the nets named in them met the same wires again.
+  foreach net [nets_crossing $boxes {M1 M2 M3 M4 M5}] {
+    if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] <= 32} {
+      dict set nearby [$net getName] 1
+    }
+  }
   set taken 0
   set unknown 0
   foreach name [dict keys [dict merge $nearby $named]] {
@@ -92,8 +101,8 @@ proc take_up_wires {violations window} {
 }
 
 # WIRES CROSSING A CELL
-# The nets whose wires on M1 or M2, or whose vias from them, cross any of
-# the boxes (database units). A pin can lose its access under such wires: on
+# The nets whose wires on the layers given (M1 and M2 unless named), or
+# whose vias from them, cross any of the boxes (database units). A pin can lose its access under such wires: on
 # the routed head, SDFHx1's SE pin, which has an M2 shape of its own, found
 # none until the 18 nets crossing its two flops were taken up.
 proc wire_layer_box {pshape} {
@@ -110,7 +119,7 @@ proc wire_layer_box {pshape} {
   return [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
 }
 
-proc nets_crossing {boxes} {
+proc nets_crossing {boxes {layers {M1 M2}}} {
   global block
   set found {}
   set paths [odb::dbWirePathItr]
@@ -129,7 +138,7 @@ proc nets_crossing {boxes} {
     while {!$hit && [$paths getNextPath $path]} {
       while {[$paths getNextShape $pshape]} {
         lassign [wire_layer_box $pshape] layer x1 y1 x2 y2
-        if {$layer ni {M1 M2}} {
+        if {$layer ni $layers} {
           continue
         }
         foreach box $boxes {
@@ -244,7 +253,10 @@ proc inside_macro_supply {violation} {
 # left, those inside macros included.
 proc repair_violations {violations rounds} {
   global report_dir
-  set windows {0.5 2 5}
+  # Every round takes the narrow window. On the routed head a round at
+  # 0.5 um (164 nets) took 38 violations to 14, and the next at 2 um (351
+  # nets) met 2,969 in its first iteration and still had 206 after eight.
+  set windows {0.5}
   set round 0
   while {$violations > 0 && $round < $rounds} {
     set found [read_violations $report_dir/drc.rpt]

@@ -49,10 +49,14 @@ report_worst_slack -min
 set before [cell_places]
 global_route -start_incremental
 if {$::env(FINAL_REPAIR)} {
-  repair_design
+  # A small margin only: on the routed head 360 pins stand above 80% of the
+  # slew limit and 8 above it, and each changed cell takes up its nets and
+  # those crossing it. Hold keeps 15 ps, since flat timing reads hold inside
+  # a block a few picoseconds worse than the block alone.
+  repair_design -slew_margin 5 -cap_margin 5
   repair_timing -setup -setup_margin 5 -repair_tns 100
   unset_dont_use [get_lib_cells */HB*_ASAP7*]
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin 15
 } else {
   puts "repair: none (FINAL_REPAIR = 0)"
 }

@@ -1,7 +1,7 @@
 # Routing of the top: the session that each step starts from. Each step is a
 # script of its own (top_route_global, top_route_detail, top_route_drc_repair,
-# top_route_fill), so that editing one reruns only that step and those after
-# it.
+# and route_final, shared with the head), so that editing one reruns only
+# that step and those after it.
 source $::env(FLOW_SCRIPTS)/corners.tcl
 source $::env(FLOW_SCRIPTS)/top_vt.tcl
 set_thread_count $::env(THREADS)
