@@ -390,6 +390,43 @@ dict for {inst target} $targets {
   $inst setPlacementStatus PLACED
 }
 
+# HOLD ON THE CHANGE'S OWN PATHS
+# On the trial, the scan link into the first flag register missed hold by
+# 24.8 ps at FF once routed: the flag registers sit on a leaf beside the
+# registers whose outputs they read. Each data and scan input of the two
+# flag registers, and the scan input of the register after them in the
+# chain, is timed at the fast corner on the base's extracted wires, the new
+# nets without parasitics yet (pin load alone, which reads hold short, not
+# long). Where one has less than 15 ps of hold slack, a delay cell goes in
+# ahead of it, beside it, up to four a pin. The base's own endpoints keep the
+# margin of its final repair, and no base cell changes.
+unset_dont_use [get_lib_cells */HB*_ASAP7*]
+set hold_cells 0
+foreach item [list [list $stage3 D] [list $stage3 SI] [list $stage4 D] [list $stage4 SI] [list $link_to SI]] {
+  lassign $item inst pin
+  set iterm [$inst findITerm $pin]
+  for {set count 0} {$count < 4} {incr count} {
+    set slack [get_property [pin_of $iterm] slack_min]
+    if {$slack >= 15.0} {
+      break
+    }
+    incr hold_cells
+    lassign [location $iterm] x y
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [pin_of $iterm] -location [list $x $y] \
+      -buffer_name eco_hold_$hold_cells -net_name eco_hold_net_$hold_cells
+    # The tool may append a number to the names given, so the cell is found
+    # as the new driver of the pin.
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    if {![string match eco_hold_${hold_cells}* [$buffer getName]]} {
+      error "no delay cell eco_hold_$hold_cells before [plain_name $inst]/$pin"
+    }
+    lappend added $buffer
+    dict set targets $buffer [center $buffer]
+    puts [format "eco: hold %.1f ps at %s, delay cell eco_hold_%d" $slack [plain_name $inst]/$pin $hold_cells]
+  }
+  puts [format "eco: hold at %s %.1f ps" [plain_name $inst]/$pin [get_property [pin_of $iterm] slack_min]]
+}
+
 set new_names [dict create]
 foreach inst $added {
   dict set new_names [$inst getName] 1
@@ -504,6 +541,7 @@ foreach kind {eco_decay_gate eco_decay_clear_lane eco_decay_clear_trunk eco_deca
   puts $summary "  $kind $count"
 }
 puts $summary "  flag registers 2 on [$clock_leaf getName]"
+puts $summary "  delay cells for hold $hold_cells"
 puts $summary "cells of the base moved or resized $moved"
 puts $summary "fill cells taken out $fill_removed"
 puts $summary "nets taken up $taken on new cells"
