@@ -321,6 +321,7 @@ Every macro has one channel on its pin edge, and its other edge abuts the next m
 - The pocket east of ``u_decay`` and under ``u_weight`` (about 8.4 x 42 um) has no rows, since a cell there could reach only the lane band.
 - The lanes, sequencer and ports fill the lane band of about 58 um between the macros and the south edge.
 - Signals route on M2 to M5 and clocks on M3 to M5. M5 crosses the macros vertically.
+- A strip 0.15 um wide along each macro's pin edge, over the macro's height, is kept free of M2, M3 and M5 from the global route on. The macros have no obstruction on M5, so without it wires ran up the channel right beside the edge and landed their vias on M4 within the spacing of the macro's M4 obstruction and pins. The pins' own stubs cross the strip on M4. No row reaches the strip.
 
 **Power grid.** The grid has M1 and M2 rails on every row and 21 pairs of M5 straps (VDD and VSS, each 0.12 um wide, 0.072 um apart) over the full height of the head, macros included. The M5 straps are the head's supply pins, and they reach the macros' M4 supply rails through V4.
 
@@ -348,7 +349,7 @@ Top
 
 Two rows of four heads on the spine, columns 0 to 3 from west to east. The heads are placed on a 0.144 um grid, the smallest step that keeps their M3 and M5 pins on the top's tracks. The column pitch is the head's width plus at most 12 um, rounded down to that grid: 228.24 um, which leaves channels of 11.952 um between heads and at the die's west and east edges. The spine is 48 um rounded to 0.54 um, 48.06 um. The die is therefore 2 x 11.952 + 3 x 228.24 + 216.288 = 924.912 um wide and 2 x 144.18 + 48.06 + 2 x 0.54 = 337.500 um high.
 
-The spine carries the broadcast eastward (about 276 wires), the reduction westward (about 136) and the pass-through eastward (288), about 700 horizontal wires on M4 and M6. The pass-through wires cross about 900 um and take twice the width and spacing, which halves their resistance. Routing is M1 to M7. Ingress and egress are on the west edge, the pass-through enters west and leaves east, and the ring pins are at the south-west corner.
+The spine carries the broadcast eastward (about 276 wires), the reduction westward (about 136) and the pass-through eastward (288), about 700 horizontal wires on M4 and M6. The pass-through wires cross about 900 um in seven repeater stages. The global route plans their corridors at twice the width and spacing; the detailed route draws them at the default rule, since the double rule made it diverge, and their setup is held by the repair on extracted wires. Routing is M1 to M7. Ingress and egress are on the west edge, the pass-through enters west and leaves east, and the ring pins are at the south-west corner.
 
 The top's grid has M1 and M2 rails and M5 straps where the top has rows. M6 straps (0.288 um at 5.4 um) and M7 straps (0.288 um at 5.4 um) cross the whole die, heads included, and the M7 straps are the top's supply pins. Each head's M5 straps join the M6 straps where they cross. Most of a head's supply current enters its straps near the head's centre row, so one more M6 pair is centred on each head row's centre line. The grid takes 112 of the spine's 751 M6 tracks. The drop estimate gives 0.69% on VDD and 0.74% on VSS against the top's 1% (run record *Top supply grid for the head with 21 strap pairs*).
 

@@ -12,17 +12,14 @@ HEAD_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 HEAD_ROUTE_THREADS := 8
 HEAD_ROUTE_SETUP = $(HEAD_SDC) flow/scripts/corners.tcl flow/scripts/clock_tree.tcl flow/scripts/route_setup.tcl
 
-# Neither the DRC repair's rounds nor the final step's repair run on the
-# head. The detailed route of the reworked head ends with 11 violations, all
-# between wires and the state SRAMs' own pin shapes at two pin edges; the
-# first repair round took up 7 nets and stood at 201, 46, 65, 58 and 58
-# violations after its first five iterations of about 2.5 minutes each
-# (record *Head floorplan rework*). On the previous head the final step's
-# repair sent the router into thousands (record *Head to GDS and its first
-# full sign-off run*). The head goes to its GDS as the detailed route left
-# it.
-HEAD_DRC_REPAIR_ROUNDS := 0
-HEAD_FINAL_REPAIR := 0
+# The detailed route's last violations go to two rounds of DRC repair on
+# the routed database (route_drc_procs), and the final step repairs slew,
+# setup and hold on the extracted wires and routes the changed cells' nets
+# again, with the same rounds after it. On the head before the pin-edge
+# keep-out, a round took 38 violations to 14 and the next one to 34 (record
+# *Head and top closure*).
+HEAD_DRC_REPAIR_ROUNDS := 2
+HEAD_FINAL_REPAIR := 1
 
 HEAD_VIEWS := $(HEAD_BUILD)/lae_head.lef $(HEAD_VIEW_CORNERS:%=$(HEAD_BUILD)/lae_head_%.lib)
 
