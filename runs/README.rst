@@ -303,3 +303,58 @@ One row a run that decided something. Setup figures are at SS with 5% OCV and th
      - 38 in routing, 0 in the deck, 4 shorts in LVS
      - die 31,184, cells 8,454
      - head_rework.rst
+   * - DRC repair rounds on the third placement's route (trials)
+     - head
+     - 1704031
+     - repair rounds on the routed database, stopped
+     - -
+     - -
+     - -
+     - -
+     - 38 to 14 in one round at 0.5 um, then 34; strips kept clear during a round: 264 to 1,200 (stopped)
+     - -
+     - head_top_closure.rst
+   * - third placement routed with M2 and M3 kept free along the SRAM pin edges
+     - head
+     - dbb8bbc (without M5 in the strip)
+     - detailed route
+     - +164.75 (global route)
+     - 0
+     - +7.65 (global route)
+     - 0
+     - 19 in routing, all M4 landings of M5 wires at two pin edges
+     - die 31,184
+     - head_top_closure.rst
+   * - top trial on the third placement's views, pass-through wire rule
+     - top
+     - b2a9fc9
+     - detailed route (paused at its third iteration)
+     - -46.35 (global route)
+     - -362.5
+     - -12.20 (global route)
+     - 0
+     - first iteration 87,300 at 30% with the double rule on M2 to M7; 20,075, 2,676, 1,643 at the default rule
+     - die 312,158
+     - head_top_closure.rst
+   * - change order on the third placement's routed head, with delay cells on its own hold paths
+     - head
+     - 10b6073
+     - change routed, extracted
+     - +185.5 (extracted)
+     - 0
+     - -10.5 FF, the base's own (extracted)
+     - -
+     - 29 in routing against the base's 38, 6 away from the base's
+     - 163 cells added, 0 moved
+     - head_top_closure.rst
+   * - third placement routed with M2, M3 and M5 kept free along the SRAM pin edges
+     - head
+     - dbb8bbc
+     - detailed route (repair rounds and final step running)
+     - +165.79 (global route)
+     - 0
+     - +9.16 (global route)
+     - 0
+     - 7 in routing, all at u_state_e1's lower corner
+     - die 31,184
+     - head_top_closure.rst

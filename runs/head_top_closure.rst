@@ -1,0 +1,112 @@
+Head and top closure
+====================
+
+Runs of 26 December, on the head's third placement (record *Head floorplan rework*) and the top built on its views. Figures are the tools' own lines from the logs of the runs named; trials ran in scratch folders with the committed scripts of the commit named, at the thread counts given.
+
+Head: DRC repair on the routed database
+---------------------------------------
+
+Trials of ``route_drc_repair.tcl`` on the third placement's detailed route (38 violations), in a scratch folder at 8 threads, commit 1704031 and edits of it as named. Each round takes up the wires of the nets named in a violation, of the small nets on cells within a window around it and, from 1704031 on, of the nets whose wires cross that window on any layer, and routes them again for at most 16 iterations. Violations after each iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets taken up
+     - Violations by iteration
+   * - 1, window 0.5 um
+     - 164
+     - 1,917, 322, 251, 160, 140, 112, 104, 77, 32, 32, 32, 15, 15, 14, 14, 14 (about 25 minutes)
+   * - 2, window 2 um
+     - 351
+     - 2,969, 459, 326, 263, 239, 230, 214, 206 (stopped)
+   * - 2, window 0.5 um
+     - 103
+     - 1,157, 248, 142, 88, 88, 38, 38, 34, 34 (stopped)
+   * - 1, window 0.5 um, M2 and M3 kept clear 0.6 um along the pin edge near each violation, also below the macro
+     - 164 and 53
+     - 5,259, 1,660, 1,313, 1,200 (stopped)
+   * - the same, 0.15 um wide
+     - 164 and 50
+     - 3,129, 972, 859, 730 (stopped)
+   * - the same, 0.15 um wide, alongside the macro only
+     - 164 and 11
+     - 2,373, 533, 368, 264 (stopped)
+
+Each round moved the violations along the same two edges rather than removing them. The 14 left after the first round all stand at the pin edges of ``u_state_o0`` (x = 55.632 um) and ``u_state_e1`` (x = 160.624 um), the two state SRAMs whose corners face the die's middle: ten are metal spacing or end-of-line spacing on M4 between the macro's M4 obstruction or pins and the M4 landing of a wire running on M3 right beside the edge, the rest M2 and M3 shorts at the macro's lower corner. The wires are long repeater nets from the lane band's middle (x = 115 to 122 um) to the SRAMs' upper pins (address and write data, y = 106 to 132 um), which turn up the channel at those corners, and the read data that come down past them. A strip kept clear during a round, on a database already routed through the corner, only took the pins' own escapes' room.
+
+Changes taken from these trials:
+
+- ``route_drc_procs.tcl`` (1704031): wires that only pass through a violation's window are taken up too, and every round keeps the 0.5 um window.
+- ``route_global.tcl``: a strip four M3 tracks wide (0.15 um) along each SRAM's pin edge, over the macro's whole height, is kept free of M2 and M3 from the global route on. No cell stands under any of the eight strips (the script checks it); the pins' own stubs cross them on M4.
+- ``backend.mk``: two rounds of DRC repair after the detailed route, and the final step's repair on extracted wires (slew with 5% margin, setup with 5 ps, hold with 15 ps), with the same rounds after its route.
+
+Head: the route with the pin-edge keep-out
+------------------------------------------
+
+Each route starts from the third placement's clock-tree database (placement and tree unchanged) and runs ``make final-head`` at 8 threads: with M2 and M3 kept free in the build folder, on the scripts of 1704031 with the keep-out and repair settings of dbb8bbc but without M5 in the strip, and with M2, M3 and M5 kept free in a scratch folder at dbb8bbc. The global routes have no overflow; after the repair on the global route's estimate, setup is +164.75 ps and hold +7.65 ps with M2 and M3 kept free, +165.79 ps and +9.16 ps with M5 too.
+
+Detailed route, violations by iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iterations
+     - No keep-out (record *Head floorplan rework*)
+     - M2 and M3 kept free
+     - M2, M3 and M5 kept free
+   * - 0 to 5
+     - 28,008, 5,576, 4,380, 1,184, 768, 697
+     - 27,828, 5,649, 4,530, 1,053, 674, 600
+     - 28,220, 6,179, 4,914, 1,402, 1,036, 960
+   * - 6 to 11
+     - 542, 509, 504, 461, 412, 345
+     - 535, 521, 509, 423, 413, 318
+     - 749, 741, 658, 556, 514, 442
+   * - 12 to 17
+     - 274, 250, 177, 153, 145, 557
+     - 279, 108, 50, 50, 36, 37
+     - 363, 271, 245, 174, 84, 82
+   * - 18 to 23
+     - 147, 57, 57, 38, 38, 38
+     - 26, 24, 24, 19, 19, 19
+     - 30, 29, 23, 23, 7, 7 (and 7 at iterations 22 and 23)
+   * - time
+     - 81 min at 6 threads
+     - 57 min at 8 threads, beside the top's route
+     - 83 min at 8 threads, the top's route beside it until the 10th iteration
+
+With M2 and M3 kept free, the 19 left are all on M4 at the same two pin edges (13 metal spacing, 6 end-of-line spacing), between the macro's M4 obstruction or pins and the M4 landing of a via from M5: one of them, ``net9426``, runs on M5 at x = 160.656 um, 0.032 um from ``u_state_e1``'s edge, from y = 62.35 to 73.13 um, and its VIA45 at 160.645 um lands M4 0.021 um from the macro. The macros have no obstruction on M5, so the strip now keeps M5 free too.
+
+With M5 kept free as well, the route ends with 7 violations, all at ``u_state_e1``'s lower corner (x = 160.8 to 162.4 um, y = 58.3 to 59.4 um): six M3 shorts between wires that turn down past the corner, and one M2 short and one M3 spacing where a wire meets the strip's lower end. The pin edges themselves are clean. The two DRC repair rounds and the final step's repair that follow the route were running at this record's commit, in the scratch folder; the build folder still holds the route with M2 and M3 kept free, stopped before its repair rounds.
+
+Top: pass-through wires
+-----------------------
+
+The top's global route (commit 905ba7a scripts, head views of the third placement) plans the 2,930 pass-through nets at twice the width and spacing on M2 to M7. Its detailed route's first iteration, by progress:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule in the detailed route
+     - First iteration
+   * - previous top, no rule (record *Top on the head's final views*)
+     - 2,045 at 10% after 1.4 min, 14,591 at 100% after 21 min
+   * - twice width and spacing, M2 to M7
+     - 57,412 at 20% after 14 min, 87,300 at 30% after 31 min (stopped)
+   * - twice width and spacing, M4 to M7 only
+     - 17,671 at 10% after 8 min (stopped)
+   * - default rule
+     - 1,658 at 10% after 2 min, 20,075 at 100%
+
+The detailed route now draws them at the default rule (commit b2a9fc9); the global route still plans their corridors at the double rule, and their setup is left to the repair on extracted wires.
+
+Top: global route
+-----------------
+
+``make final-top`` at 7 threads on the third placement's final views. After the tree (placement estimate), setup +2.9 ps and hold +9.3 ps at SS, hold +6.8 ps at FF; the heads' clock pins at 520.7 to 523.0 ps at SS and the top's registers at 846.5 to 920.0 ps (mean 864.0, against the heads' 521.9 plus their port registers' 339.7). After the global route's repair (setup margin 35 ps, hold margin 30 ps; 88 buffers and 971 resized cells for setup, 5,507 hold buffers after the tree), the whole route after it reads setup -46.35 ps and hold -12.20 ps on its estimate; at SS alone, setup -33.8 ps (``u_reduce1`` read-slot fanout into ``west_data``, ``u_requant`` products) and the clock at 854.2 to 1,011.2 ps with up to 93.2 ps of slew at the registers, the heads' pins at 564.4 to 662.3 ps.
+
+Change order on the third placement
+-----------------------------------
+
+``make final-head-eco`` in a scratch folder at 4 threads (commit 10b6073 scripts) on the third placement's routed head without its repairs (38 violations): 163 cells added, 2 of them delay cells on the change's own hold paths (before legalization, on the base's extracted wires, the first flag register's data input read -0.6 ps, then +11.9 ps after one and +23.1 ps after two), no cell of the base moved or resized, 1,313 fill cells taken out, 153 nets routed again; 29 violations after the route, 6 of them away from the base's own. On extracted wires: setup +185.5 ps at SS; hold at FF -10.5 ps, all ten worst paths the base's own into the state SRAMs' write data.
