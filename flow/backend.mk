@@ -12,13 +12,13 @@ HEAD_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 HEAD_ROUTE_THREADS := 8
 HEAD_ROUTE_SETUP = $(HEAD_SDC) flow/scripts/corners.tcl flow/scripts/clock_tree.tcl flow/scripts/route_setup.tcl
 
-# The detailed route's last violations go to two rounds of DRC repair on
-# the routed database (route_drc_procs), and the final step repairs slew,
-# setup and hold on the extracted wires and routes the changed cells' nets
-# again, with the same rounds after it. On the head before the pin-edge
-# keep-out, a round took 38 violations to 14 and the next one to 34 (record
-# *Head and top closure*).
-HEAD_DRC_REPAIR_ROUNDS := 2
+# The final step repairs slew, setup and hold on the extracted wires and
+# routes the changed cells' nets again. No round of DRC repair runs on the
+# head: on the route before the pin-edge keep-out a round took 38 violations
+# to 14 and the next one to 34, and on the route with the keep-out (7
+# violations, all at one SRAM corner) a round met 1,705 in its first
+# iteration and still had 84 after eight (record *Head and top closure*).
+HEAD_DRC_REPAIR_ROUNDS := 0
 HEAD_FINAL_REPAIR := 1
 
 HEAD_VIEWS := $(HEAD_BUILD)/lae_head.lef $(HEAD_VIEW_CORNERS:%=$(HEAD_BUILD)/lae_head_%.lib)

@@ -78,7 +78,12 @@ Detailed route, violations by iteration:
 
 With M2 and M3 kept free, the 19 left are all on M4 at the same two pin edges (13 metal spacing, 6 end-of-line spacing), between the macro's M4 obstruction or pins and the M4 landing of a via from M5: one of them, ``net9426``, runs on M5 at x = 160.656 um, 0.032 um from ``u_state_e1``'s edge, from y = 62.35 to 73.13 um, and its VIA45 at 160.645 um lands M4 0.021 um from the macro. The macros have no obstruction on M5, so the strip now keeps M5 free too.
 
-With M5 kept free as well, the route ends with 7 violations, all at ``u_state_e1``'s lower corner (x = 160.8 to 162.4 um, y = 58.3 to 59.4 um): six M3 shorts between wires that turn down past the corner, and one M2 short and one M3 spacing where a wire meets the strip's lower end. The pin edges themselves are clean. The two DRC repair rounds and the final step's repair that follow the route were running at this record's commit, in the scratch folder; the build folder still holds the route with M2 and M3 kept free, stopped before its repair rounds.
+With M5 kept free as well, the route ends with 7 violations, all at ``u_state_e1``'s lower corner (x = 160.8 to 162.4 um, y = 58.3 to 59.4 um): six M3 shorts between wires that turn down past the corner, and one M2 short and one M3 spacing where a wire meets the strip's lower end. The pin edges themselves are clean. A DRC repair round on those 7 (146 nets taken up) met 1,705 in its first iteration and stood at 287, 189, 142, 111, 102, 90 and 84 after the next seven, when it was stopped. The rounds are off on the head since (``HEAD_DRC_REPAIR_ROUNDS = 0``), and the final step runs on the route as it ends.
+
+Head: the final step on the keep-out route
+------------------------------------------
+
+``make final-head`` in a scratch folder at 8 threads from the 7-violation route, with no DRC repair round. On the extracted wires before repair: setup +181.24 ps, hold -10.76 ps. ``repair_design`` found 13 slew violations and inserted 5 buffers; the hold repair, with its 15 ps margin, found 866 endpoints under the margin and inserted 876 delay cells. The wires of 867 nets on changed cells and of 2,133 nets crossing the 881 changed cells were taken up, and the route's first iteration stood at 12,292 violations.
 
 Top: pass-through wires
 -----------------------
@@ -99,7 +104,9 @@ The top's global route (commit 905ba7a scripts, head views of the third placemen
    * - default rule
      - 1,658 at 10% after 2 min, 20,075 at 100%
 
-The detailed route now draws them at the default rule (commit b2a9fc9); the global route still plans their corridors at the double rule, and their setup is left to the repair on extracted wires.
+The detailed route now draws them at the default rule (commit b2a9fc9); the global route still plans their corridors at the double rule, and their setup is left to the repair on extracted wires. At the default rule the route ended with no violation after seven iterations (20,075, 2,676, 1,643, 32, 1, 1, 0).
+
+On its extracted wires, before the final step's repair: setup -122.55 ps (``u_passthru`` pt_out_data, 158 endpoints, TNS -4,219.8 ps) and hold -7.15 ps. The repair inserted 25 buffers for slew (41 violations), resized 222 cells for setup (-122.5 ps to +5.0 ps against its 5 ps margin), and inserted 251 delay cells for hold (262 endpoints, -9.8 ps to +15.0 ps against its 15 ps margin). The wires of 813 nets on changed cells and of 1,060 nets crossing the 523 changed cells were taken up, and the route's first iteration stood at 9,647 violations.
 
 Top: global route
 -----------------
