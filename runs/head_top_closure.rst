@@ -83,7 +83,9 @@ With M5 kept free as well, the route ends with 7 violations, all at ``u_state_e1
 Head: the final step on the keep-out route
 ------------------------------------------
 
-``make final-head`` in a scratch folder at 8 threads from the 7-violation route, with no DRC repair round. On the extracted wires before repair: setup +181.24 ps, hold -10.76 ps. ``repair_design`` found 13 slew violations and inserted 5 buffers; the hold repair, with its 15 ps margin, found 866 endpoints under the margin and inserted 876 delay cells. The wires of 867 nets on changed cells and of 2,133 nets crossing the 881 changed cells were taken up, and the route's first iteration stood at 12,292 violations.
+``make final-head`` in a scratch folder at 8 threads from the 7-violation route, with no DRC repair round. On the extracted wires before repair: setup +181.24 ps, hold -10.76 ps. ``repair_design`` found 13 slew violations and inserted 5 buffers; the hold repair, with its 15 ps margin, found 866 endpoints under the margin and inserted 876 delay cells. The wires of 867 nets on changed cells and of 2,133 nets crossing the 881 changed cells were taken up, and the route's first iteration stood at 12,292 violations. The router then stopped twice with DRT-1231 (the scan input of ``u_result/gen_entry[6].gen_word[1].stored[19]``, then the scan enables of two lane write registers); each time the wires crossing those cells were taken up (7 and 4 nets) and the route started again: 12,292, 881; 13,188, 1,761; 13,804, 2,337, 2,029, 1,568, 1,507, 1,505, 1,483, when it was stopped after 43 minutes. A repair of this size does not belong on the routed head: 876 delay cells land among routed wires. The hold margin has to be won before the detailed route (the global route's repair left +7.65 ps and +9.16 ps on its estimate, and extraction read -10.76 ps), so that the final step only mends the last few endpoints. On that route's extracted wires, 9 endpoints stand under 0 ps of hold at FF, 10 under 2 ps, 17 under 5 ps, 55 under 10 ps and 864 under 15 ps: the global route's repair leaves a wall of endpoints at its own 10 ps margin. The final step's hold margin is now 5 ps, at both levels (``route_final.tcl``); it has not run since.
+
+The build folder now holds the keep-out route's global and detailed route databases (7 violations) with their stamps, from the scratch folder, made by ``make`` at 8 threads with the scripts of dbb8bbc.
 
 Top: pass-through wires
 -----------------------

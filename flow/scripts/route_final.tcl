@@ -49,14 +49,19 @@ report_worst_slack -min
 set before [cell_places]
 global_route -start_incremental
 if {$::env(FINAL_REPAIR)} {
-  # A small margin only: on the routed head 360 pins stand above 80% of the
-  # slew limit and 8 above it, and each changed cell takes up its nets and
-  # those crossing it. Hold keeps 15 ps, since flat timing reads hold inside
-  # a block a few picoseconds worse than the block alone.
+  # Small margins only, since each changed cell takes up its nets and those
+  # crossing it: on the routed head 360 pins stand above 80% of the slew
+  # limit and 8 above it. Hold keeps 5 ps, a little of what flat timing
+  # reads worse inside a block than the block alone. On the head routed with
+  # the pin-edge keep-out, 9 endpoints stood under 0 ps at FF, 17 under
+  # 5 ps, 55 under 10 ps and 864 under 15 ps (the global route's repair
+  # leaves them at its own 10 ps margin); with 15 ps the step inserted 876
+  # delay cells, took up some 3,000 nets and its route did not converge
+  # (record *Head and top closure*).
   repair_design -slew_margin 5 -cap_margin 5
   repair_timing -setup -setup_margin 5 -repair_tns 100
   unset_dont_use [get_lib_cells */HB*_ASAP7*]
-  repair_timing -hold -hold_margin 15
+  repair_timing -hold -hold_margin 5
 } else {
   puts "repair: none (FINAL_REPAIR = 0)"
 }
