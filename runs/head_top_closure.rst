@@ -108,7 +108,7 @@ The top's global route (commit 905ba7a scripts, head views of the third placemen
 
 The detailed route now draws them at the default rule (commit b2a9fc9); the global route still plans their corridors at the double rule, and their setup is left to the repair on extracted wires. At the default rule the route ended with no violation after seven iterations (20,075, 2,676, 1,643, 32, 1, 1, 0).
 
-On its extracted wires, before the final step's repair: setup -122.55 ps (``u_passthru`` pt_out_data, 158 endpoints, TNS -4,219.8 ps) and hold -7.15 ps. The repair inserted 25 buffers for slew (41 violations), resized 222 cells for setup (-122.5 ps to +5.0 ps against its 5 ps margin), and inserted 251 delay cells for hold (262 endpoints, -9.8 ps to +15.0 ps against its 15 ps margin). The wires of 813 nets on changed cells and of 1,060 nets crossing the 523 changed cells were taken up, and the route's first iteration stood at 9,647 violations.
+On its extracted wires, before the final step's repair: setup -122.55 ps (``u_passthru`` pt_out_data, 158 endpoints, TNS -4,219.8 ps) and hold -7.15 ps. The repair inserted 25 buffers for slew (41 violations), resized 222 cells for setup (-122.5 ps to +5.0 ps against its 5 ps margin), and inserted 251 delay cells for hold (262 endpoints, -9.8 ps to +15.0 ps against its 15 ps margin). The wires of 813 nets on changed cells and of 1,060 nets crossing the 523 changed cells were taken up, and the route stood at 9,647 and 2,146 violations after its first two iterations, then stopped with DRT-1231 on the D pin of ``u_reduce1/g_buffer[1].g_slot[0].value[65]``; the wires of the 5 nets crossing that cell were taken up and the route started again. It was stopped there, after 68 minutes, to give the head's run the machine. This trial ran with the 15 ps hold margin of that time.
 
 Top: global route
 -----------------
