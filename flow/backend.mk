@@ -159,8 +159,8 @@ $(1)/6_final.def: $(1)/final.stamp
 	$$(FLOW_ENV) INPUT_DB=$(1)/6_final.odb SDC_FILE=$$(HEAD_SDC) \
 		OUTPUT_DEF=$$@.tmp OUTPUT_NETLIST=$(1)/6_final.v OUTPUT_SPEF=$(1)/6_final.spef \
 		IMAGE=$(1)/reports/6_final/routed.png QT_QPA_PLATFORM=offscreen \
-		$(2) flow/scripts/final.tcl > $(1)/logs/6_final.log 2>&1 \
-		|| { tail -30 $(1)/logs/6_final.log; exit 1; }
+		$(2) flow/scripts/final.tcl > $(1)/logs/6_final_files.log 2>&1 \
+		|| { tail -30 $(1)/logs/6_final_files.log; exit 1; }
 	mv $$@.tmp $$@
 
 $(1)/6_final.v $(1)/6_final.spef: $(1)/6_final.def

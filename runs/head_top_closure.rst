@@ -119,3 +119,17 @@ Change order on the third placement
 -----------------------------------
 
 ``make final-head-eco`` in a scratch folder at 4 threads (commit 10b6073 scripts) on the third placement's routed head without its repairs (38 violations): 163 cells added, 2 of them delay cells on the change's own hold paths (before legalization, on the base's extracted wires, the first flag register's data input read -0.6 ps, then +11.9 ps after one and +23.1 ps after two), no cell of the base moved or resized, 1,313 fill cells taken out, 153 nets routed again; 29 violations after the route, 6 of them away from the base's own. On extracted wires: setup +185.5 ps at SS; hold at FF -10.5 ps, all ten worst paths the base's own into the state SRAMs' write data.
+
+Head: the final step at a 5 ps hold margin
+------------------------------------------
+
+``make final-head`` in the build folder at 8 threads (commit 8952b78) from the keep-out route (7 violations). Before repair, on extracted wires: setup +181.24 ps, hold -10.76 ps. The repair inserted 5 buffers for 13 slew violations and 17 delay cells for the 17 endpoints under 5 ps; the wires of 22 nets on changed cells and of 60 nets crossing the 22 changed cells were taken up. The route then stood at 714 violations after its first iteration, and at 43, 18, 16, 16, 8, 8, 3, 3, 3, 3 and 3 after the next (iterations 12 to 14 wrote no report), then 3 and 1 after its 15th and 16th; it took 31 minutes, with no DRT-1231. After the fourth iteration the violations stood at ``u_state_e1``'s lower corner (x = 161 to 164 um, y = 58 to 59 um), where some of the new delay cells for the SRAM's write data landed, with one at x = 145 um, y = 54 um and one at y = 73 um on the pin edge. The one left is an M3 short there, between ``gen_lane[2].u_lane/_3737_`` and ``net9447`` at x = 160.81 um, y = 59.04 to 59.14 um, at the strip's lower end.
+
+On the final database's extracted wires (the stage reports, one corner a session): setup +181.1 ps at SS, +412.2 ps at TT; hold +15.7 ps at SS, +10.4 ps at TT and +5.0 ps at FF; clock-pin slew at most 52.6 ps at TT. The route step's log was overwritten by the final files' step, which wrote to the same name; the series above is from the router's reports (``drc.rpt-N``) and this session's reading of the log while it ran, and the final files' log now has a name of its own.
+
+Head: full sign-off run
+-----------------------
+
+``signoff run signoff/lae_head.toml -j 8 --record`` on that final database and its GDS (build folder, scripts of commit 8952b78). Setup and hold pass at every corner in both modes, and so do clocks, IR (0.64% on VDD and 0.63% on VSS, against the head's 2%), power (55.5 mW), equivalence, the RTL proof, gate simulation, coverage, crossings and the rest listed below. Open: routing and LVS (the one M3 short, ``gen_lane[2].u_lane/_3737_`` to ``net9447`` at x = 160.821 um, y = 59.05 um) and electrical (5 pins over 0.32 ns at SS, worst ``wire6237/A`` 0.5095 ns and ``wire6418/A`` 0.3561 ns; 3 at TT and FF). The slack check failed only on its stale pending row, which is removed. DRC passes on the 66 of 330 windows the deck ran on, and the mutants check passes. The verdict line: ``SIGNOFF FAIL lae_head (not signed off): 25 passed; failed: slack; open: routing, lvs, electrical``. Figures (``runs/signoff.csv``): setup slack 0.1811 ns, hold slack 0.00497 ns, 34,088 timed endpoints, cell area 8,457.9 um2, wire length 469,770 um, 55.453 mW.
+
+Picture: ``doc/images/lae_head_routed.png`` (the final database). The bundles of M5 wires that run up channels A and C beside ``u_state_o0``'s and ``u_state_e1``'s pin edges, just outside the strips, show where the long nets to the SRAMs' upper pins go.
