@@ -358,3 +358,14 @@ One row a run that decided something. Setup figures are at SS with 5% OCV and th
      - 7 in routing, all at u_state_e1's lower corner
      - die 31,184
      - head_top_closure.rst
+   * - third placement with the pin-edge keep-out and the final step's repair, full sign-off run
+     - head
+     - 8952b78
+     - GDS; ``signoff run --record``: 25 passed, open routing, lvs, electrical (slack failed on its stale pending row only)
+     - +181.1 (extracted)
+     - 0
+     - +5.0 FF, +15.7 SS (extracted)
+     - 0
+     - 1 in routing, 0 in the deck, 1 short in LVS
+     - die 31,184, cells 8,458
+     - head_top_closure.rst
