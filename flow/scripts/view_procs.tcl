@@ -81,16 +81,21 @@ proc port_register_latency {} {
 # slew or load. Inputs get the specification's 320 ps slew limit, and outputs
 # a load limit of 46 fF, the sixth step of their delay tables. The port
 # registers' latency goes into the library's comment, where the top's tree
-# reads it.
+# reads it. The cell's area is the block's outline, as for any hard macro
+# (the model writes the sum of its cells' areas).
 proc finish_view {library_file latency} {
   set source [open $library_file]
   set text [read $source]
   close $source
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set outline [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+  set areas [regsub {(\n\s*)area\s*:\s*[0-9.]+[ \t]*;?} $text [format {\1area : %.3f;} $outline] text]
   set inputs [regsub -all {(\n\s*)direction : input;} $text {\1direction : input;\1max_transition : 320;} text]
   set outputs [regsub -all {(\n\s*)direction : output;} $text {\1direction : output;\1max_capacitance : 46.08;} text]
   set comments [regsub {comment\s*: "";} $text [format {comment : "port register clock latency %.1f ps";} $latency] text]
-  if {$inputs == 0 || $outputs == 0 || $comments != 1} {
-    error "pins or comment not found in $library_file: $inputs inputs, $outputs outputs, $comments comments"
+  if {$inputs == 0 || $outputs == 0 || $comments != 1 || $areas != 1} {
+    error "pins, comment or area not found in $library_file: $inputs inputs, $outputs outputs, $comments comments, $areas areas"
   }
   set copy [open $library_file w]
   puts -nonewline $copy $text
