@@ -18,8 +18,11 @@ HEAD_ROUTE_SETUP = $(HEAD_SDC) flow/scripts/corners.tcl flow/scripts/clock_tree.
 # to 14 and the next one to 34, and on the route with the keep-out (7
 # violations, all at one SRAM corner) a round met 1,705 in its first
 # iteration and still had 84 after eight (record *Head and top closure*).
+# The final step runs two rounds, each on wires extracted in a session of
+# its own: timing repair, then long-wire repeaters on the last slew misses
+# with the violations' wires routed again (route_final.tcl).
 HEAD_DRC_REPAIR_ROUNDS := 0
-HEAD_FINAL_REPAIR := 1
+HEAD_FINAL_ROUNDS := timing repeaters
 
 HEAD_VIEWS := $(HEAD_BUILD)/lae_head.lef $(HEAD_VIEW_CORNERS:%=$(HEAD_BUILD)/lae_head_%.lib)
 
@@ -30,7 +33,7 @@ route-head: $(HEAD_BUILD)/5_route.odb $(HEAD_BUILD)/reports/5_1_grt/timing.txt
 final-head: $(HEAD_BUILD)/6_final.gds $(HEAD_BUILD)/reports/6_final/timing.txt
 views-head: $(HEAD_VIEWS)
 
-.SECONDARY: $(HEAD_BUILD)/5_2_route.odb $(HEAD_BUILD)/6_final.def $(HEAD_BUILD)/6_final.v $(HEAD_BUILD)/6_final.spef
+.SECONDARY: $(HEAD_BUILD)/5_2_route.odb $(HEAD_BUILD)/5_3_final.odb $(HEAD_BUILD)/6_final.def $(HEAD_BUILD)/6_final.v $(HEAD_BUILD)/6_final.spef
 
 # STAMPS
 $(HEAD_BUILD)/cts.stamp: flow-stamps $(HEAD_BUILD)/3_place.odb
@@ -51,10 +54,17 @@ $(HEAD_BUILD)/drc_repair.stamp: flow-stamps $(HEAD_BUILD)/5_2_route.odb $(HEAD_B
 	$(call content_stamp,$(HEAD_BUILD)/5_2_route.odb $(HEAD_BUILD)/reports/5_2_route/drc.rpt $(HEAD_ROUTE_SETUP) \
 		flow/scripts/route_detail_procs.tcl flow/scripts/route_drc_procs.tcl flow/scripts/route_drc_repair.tcl,$(HEAD_ROUTE_THREADS) $(HEAD_DRC_REPAIR_ROUNDS))
 
+# The final step's rounds: the first from the repaired route, the second
+# from the first.
+HEAD_FINAL_SCRIPTS = $(HEAD_ROUTE_SETUP) flow/scripts/route_detail_procs.tcl flow/scripts/route_drc_procs.tcl \
+	flow/scripts/extract.tcl flow/scripts/route_final.tcl
 $(HEAD_BUILD)/final_route.stamp: flow-stamps $(HEAD_BUILD)/5_route.odb
-	$(call content_stamp,$(HEAD_BUILD)/5_route.odb $(HEAD_BUILD)/reports/5_route/drc.rpt $(HEAD_ROUTE_SETUP) \
-		flow/scripts/route_detail_procs.tcl flow/scripts/route_drc_procs.tcl \
-		flow/scripts/extract.tcl flow/scripts/route_final.tcl flow/scripts/net_names.tcl,$(HEAD_ROUTE_THREADS) $(HEAD_FINAL_REPAIR) $(HEAD_DRC_REPAIR_ROUNDS))
+	$(call content_stamp,$(HEAD_BUILD)/5_route.odb $(HEAD_BUILD)/reports/5_route/drc.rpt $(HEAD_FINAL_SCRIPTS),$(HEAD_ROUTE_THREADS) \
+		$(word 1,$(HEAD_FINAL_ROUNDS)) $(HEAD_DRC_REPAIR_ROUNDS))
+
+$(HEAD_BUILD)/final_eco.stamp: flow-stamps $(HEAD_BUILD)/5_3_final.odb
+	$(call content_stamp,$(HEAD_BUILD)/5_3_final.odb $(HEAD_BUILD)/reports/5_3_final/drc.rpt $(HEAD_FINAL_SCRIPTS) \
+		flow/scripts/net_names.tcl,$(HEAD_ROUTE_THREADS) $(word 2,$(HEAD_FINAL_ROUNDS)) $(HEAD_DRC_REPAIR_ROUNDS))
 
 $(HEAD_BUILD)/reports/%/timing.stamp: flow-stamps $(HEAD_BUILD)/%.odb
 	$(call content_stamp,$(HEAD_BUILD)/$*.odb $(HEAD_SDC) flow/scripts/corners.tcl flow/scripts/stage_report.tcl)
@@ -128,13 +138,24 @@ $(HEAD_BUILD)/5_route.odb: $(HEAD_BUILD)/drc_repair.stamp
 
 # The wires are extracted in a session of their own: a detailed route in
 # the session that extracted them meets violations by the hundred thousand.
-$(HEAD_BUILD)/6_final.odb: $(HEAD_BUILD)/final_route.stamp
+# $(1) is the round's input stage, $(2) its output stage, $(3) the round.
+define head_final_round
 	@mkdir -p $(HEAD_BUILD)/logs
-	$(FLOW_ENV) INPUT_DB=$(HEAD_BUILD)/5_route.odb OUTPUT_SPEF=$(HEAD_BUILD)/5_route.spef \
+	$(FLOW_ENV) INPUT_DB=$(HEAD_BUILD)/$(1).odb OUTPUT_SPEF=$(HEAD_BUILD)/$(1).spef \
 		openroad -exit -no_init -no_splash -threads $(HEAD_ROUTE_THREADS) flow/scripts/extract.tcl \
-		> $(HEAD_BUILD)/logs/5_3_extract.log 2>&1 || { tail -20 $(HEAD_BUILD)/logs/5_3_extract.log; exit 1; }
-	$(call head_route_kept,final,$(HEAD_BUILD)/5_route.odb,6_final,PARASITICS=$(HEAD_BUILD)/5_route.spef \
-		INPUT_DRC=$(HEAD_BUILD)/reports/5_route/drc.rpt FINAL_REPAIR=$(HEAD_FINAL_REPAIR) DRC_REPAIR_ROUNDS=$(HEAD_DRC_REPAIR_ROUNDS))
+		> $(HEAD_BUILD)/logs/$(1)_extract.log 2>&1 || { tail -20 $(HEAD_BUILD)/logs/$(1)_extract.log; exit 1; }
+	$(call head_route_kept,final,$(HEAD_BUILD)/$(1).odb,$(2),PARASITICS=$(HEAD_BUILD)/$(1).spef \
+		INPUT_DRC=$(HEAD_BUILD)/reports/$(1)/drc.rpt FINAL_REPAIR=$(3) DRC_REPAIR_ROUNDS=$(HEAD_DRC_REPAIR_ROUNDS))
+endef
+
+$(HEAD_BUILD)/5_3_final.odb: $(HEAD_BUILD)/final_route.stamp
+	$(call head_final_round,5_route,5_3_final,$(word 1,$(HEAD_FINAL_ROUNDS)))
+
+$(HEAD_BUILD)/reports/5_3_final/drc.rpt: $(HEAD_BUILD)/5_3_final.odb
+	test -f $@
+
+$(HEAD_BUILD)/6_final.odb: $(HEAD_BUILD)/final_eco.stamp
+	$(call head_final_round,5_3_final,6_final,$(word 2,$(HEAD_FINAL_ROUNDS)))
 	$(call net_names,$@)
 
 # FINAL FILES AND VIEWS

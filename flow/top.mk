@@ -220,7 +220,7 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/drc_repair.stamp
 # extracted in a session of their own, then slew, setup and hold are
 # repaired on them, the changed cells' nets are routed again and the DRC
 # repair's rounds mend what that route leaves.
-TOP_FINAL_REPAIR := 1
+TOP_FINAL_REPAIR := timing
 TOP_DRC_REPAIR_ROUNDS := 3
 
 $(TOP_BUILD)/reports/5_route/drc.rpt: $(TOP_BUILD)/5_route.odb

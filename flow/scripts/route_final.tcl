@@ -37,9 +37,13 @@ proc refill {} {
 # here into each corner. A detailed route in the session that ran
 # extract_parasitics met 440,014 violations on the clean routed top, and
 # extract_parasitics annotates one corner only.
-# FINAL_REPAIR = 0 leaves the database as routed: the step then only checks
-# it and writes it, with the violations that the step before left
-# (INPUT_DRC).
+# FINAL_REPAIR names the round:
+#   timing     slew, setup and hold repair on the extracted wires;
+#   repeaters  a repeater halfway along each two-pin net whose load pin is
+#              within 5% of the slew limit, and the wires of the nets in the
+#              step before's violations taken up (the head's second round);
+#   none       the database as routed: the step only checks it and writes
+#              it, with the violations that the step before left (INPUT_DRC).
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(PARASITICS)
 }
@@ -48,22 +52,135 @@ report_worst_slack -max
 report_worst_slack -min
 set before [cell_places]
 global_route -start_incremental
-if {$::env(FINAL_REPAIR)} {
-  # Small margins only, since each changed cell takes up its nets and those
-  # crossing it: on the routed head 360 pins stand above 80% of the slew
-  # limit and 8 above it. Hold keeps 5 ps, a little of what flat timing
-  # reads worse inside a block than the block alone. On the head routed with
-  # the pin-edge keep-out, 9 endpoints stood under 0 ps at FF, 17 under
-  # 5 ps, 55 under 10 ps and 864 under 15 ps (the global route's repair
-  # leaves them at its own 10 ps margin); with 15 ps the step inserted 876
-  # delay cells, took up some 3,000 nets and its route did not converge
-  # (record *Head and top closure*).
-  repair_design -slew_margin 5 -cap_margin 5
-  repair_timing -setup -setup_margin 5 -repair_tns 100
-  unset_dont_use [get_lib_cells */HB*_ASAP7*]
-  repair_timing -hold -hold_margin 5
-} else {
-  puts "repair: none (FINAL_REPAIR = 0)"
+file copy -force $::env(INPUT_DRC) $report_dir/drc.rpt
+
+# Pins whose slew stands within the fraction given of the limit (the
+# libraries' 320 ps), from the tool's own report, read strictly.
+proc slew_violators {fraction} {
+  global report_dir
+  set_max_transition [expr {320.0 * (1.0 - $fraction)}] [current_design]
+  tee -quiet -file $report_dir/slew_violators.rpt {report_check_types -max_slew -violators}
+  set pins {}
+  set source [open $report_dir/slew_violators.rpt]
+  while {[gets $source line] >= 0} {
+    set text [string trim $line]
+    if {$text eq "" || $text eq "max slew" || [regexp {^-+$} $text] || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $text]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)$} $text -> pin]} {
+      close $source
+      error "$report_dir/slew_violators.rpt: unparsed line: $text"
+    }
+    lappend pins $pin
+  }
+  close $source
+  return $pins
+}
+
+# LONG-WIRE REPEATERS
+# On the routed head the last slew misses stood at the far end of two-pin
+# nets some 160 um long (from the lane band's west half to the pins of
+# u_state_e1 in channel C, 37 fF of wire), where the timing repair had put
+# its buffer beside the driver. A strong buffer goes halfway along the
+# driver-to-load path, on whichever of its two L-shaped paths has its
+# midpoint clear of the macros.
+proc in_macro {x y} {
+  global block
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {$x >= [$box xMin] - 2000 && $x <= [$box xMax] + 2000 && $y >= [$box yMin] - 2000 && $y <= [$box yMax] + 2000} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc long_wire_repeaters {pins} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach name $pins {
+    set load [$block findITerm $name]
+    if {$load eq "NULL"} {
+      error "slew violator $name is not an instance pin"
+    }
+    set net [$load getNet]
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 2 || [llength [$net getBTerms]] != 0} {
+      puts "repeaters: $name left, its net [$net getName] has [llength $iterms] cell pins and [llength [$net getBTerms]] ports"
+      continue
+    }
+    set driver [lindex $iterms [expr {[lindex $iterms 0] eq $load ? 1 : 0}]]
+    lassign [$driver getAvgXY] found x1 y1
+    lassign [$load getAvgXY] found x2 y2
+    set half [expr {(abs($x2 - $x1) + abs($y2 - $y1)) / 2.0}]
+    set place {}
+    # Horizontal first, then vertical first.
+    foreach {ax ay bx by} [list $x1 $y1 $x2 $y1 $x1 $y1 $x1 $y2] {
+      set first [expr {abs($bx - $ax) + abs($by - $ay)}]
+      if {$half <= $first} {
+        set t [expr {$first > 0 ? $half / $first : 0}]
+        set x [expr {$ax + ($bx - $ax) * $t}]
+        set y [expr {$ay + ($by - $ay) * $t}]
+      } else {
+        set rest [expr {$half - $first}]
+        set x [expr {$bx + ($x2 - $bx) * $rest / max(1.0, abs($x2 - $bx) + abs($y2 - $by))}]
+        set y [expr {$by + ($y2 - $by) * $rest / max(1.0, abs($x2 - $bx) + abs($y2 - $by))}]
+      }
+      if {![in_macro $x $y]} {
+        set place [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        break
+      }
+    }
+    if {$place eq {}} {
+      puts "repeaters: $name left, both midpoints of its net [$net getName] lie at a macro"
+      continue
+    }
+    incr count
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_R -load_pins [get_pins $name] -location $place \
+      -buffer_name eco_repeater_$count -net_name eco_repeater_net_$count
+    puts [format "repeaters: eco_repeater_%d at (%.2f, %.2f) um on net %s, %.1f um from driver to load" \
+      $count {*}$place [$net getName] [expr {2.0 * $half / $dbu}]]
+  }
+  return $count
+}
+
+switch $::env(FINAL_REPAIR) {
+  timing {
+    # Small margins only, since each changed cell takes up its nets and those
+    # crossing it: on the routed head 360 pins stand above 80% of the slew
+    # limit and 8 above it. Hold keeps 5 ps, a little of what flat timing
+    # reads worse inside a block than the block alone. On the head routed with
+    # the pin-edge keep-out, 9 endpoints stood under 0 ps at FF, 17 under
+    # 5 ps, 55 under 10 ps and 864 under 15 ps (the global route's repair
+    # leaves them at its own 10 ps margin); with 15 ps the step inserted 876
+    # delay cells, took up some 3,000 nets and its route did not converge
+    # (record *Head and top closure*).
+    repair_design -slew_margin 5 -cap_margin 5
+    repair_timing -setup -setup_margin 5 -repair_tns 100
+    unset_dont_use [get_lib_cells */HB*_ASAP7*]
+    repair_timing -hold -hold_margin 5
+  }
+  repeaters {
+    set pins [slew_violators 0.05]
+    puts "repeaters: [llength $pins] pins within 5% of the slew limit"
+    puts "repeaters: [long_wire_repeaters $pins] inserted"
+    # The step before's violations: the wires of the nets that they name and
+    # of those crossing their boxes are taken up, with no window around them
+    # (a window of 0.5 um took up 146 nets for 7 violations on the head).
+    set violations [read_violations $::env(INPUT_DRC)]
+    if {$violations ne {}} {
+      puts "repeaters: wires of [take_up_wires $violations 0] nets in [llength $violations] violations taken up"
+    }
+  }
+  none {
+    puts "repair: none (FINAL_REPAIR = none)"
+  }
+  default {
+    error "FINAL_REPAIR is $::env(FINAL_REPAIR), not timing, repeaters or none"
+  }
 }
 set changed [expr {[cell_places] ne $before}]
 if {$changed} {
@@ -114,10 +231,10 @@ if {$changed} {
   puts "repair: wires of $touched nets taken up, and of $crossing nets crossing [llength $changed_insts] changed cells"
   refill
 }
+set taken_up [expr {$::env(FINAL_REPAIR) eq "repeaters" && [read_violations $::env(INPUT_DRC)] ne {}}]
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
-file copy -force $::env(INPUT_DRC) $report_dir/drc.rpt
 set violations [llength [read_violations $report_dir/drc.rpt]]
-if {$changed} {
+if {$changed || $taken_up} {
   set violations [repair_violations [route_repair_round 16] $::env(DRC_REPAIR_ROUNDS)]
 }
 set file [open $report_dir/drc_count.txt w]
