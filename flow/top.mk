@@ -65,7 +65,7 @@ cts-top: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/reports/4_cts/timing.txt
 route-top: $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/reports/5_1_grt/timing.txt
 final-top: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/reports/6_final/timing.txt
 
-.SECONDARY: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef
+.SECONDARY: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_3_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef
 
 $(HEAD_PLACEHOLDER): flow/scripts/top_placeholder_head.tcl
 	@mkdir -p $(@D)
@@ -160,10 +160,15 @@ $(TOP_BUILD)/drc_repair.stamp: flow-stamps $(TOP_BUILD)/5_2_route.odb $(TOP_BUIL
 	$(call content_stamp,$(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/reports/5_2_route/drc.rpt $(TOP_ROUTE_SETUP) \
 		flow/scripts/route_detail_procs.tcl flow/scripts/route_drc_procs.tcl flow/scripts/top_route_drc_repair.tcl,)
 
+TOP_FINAL_SCRIPTS = $(TOP_ROUTE_SETUP) flow/scripts/route_detail_procs.tcl flow/scripts/route_drc_procs.tcl \
+	flow/scripts/extract.tcl flow/scripts/route_final.tcl
 $(TOP_BUILD)/final_route.stamp: flow-stamps $(TOP_BUILD)/5_route.odb $(TOP_HEAD_LIBS)
-	$(call content_stamp,$(TOP_BUILD)/5_route.odb $(TOP_BUILD)/reports/5_route/drc.rpt $(TOP_ROUTE_SETUP) \
-		flow/scripts/route_detail_procs.tcl flow/scripts/route_drc_procs.tcl flow/scripts/extract.tcl \
-		flow/scripts/route_final.tcl flow/scripts/net_names.tcl,$(TOP_FINAL_REPAIR) $(TOP_DRC_REPAIR_ROUNDS))
+	$(call content_stamp,$(TOP_BUILD)/5_route.odb $(TOP_BUILD)/reports/5_route/drc.rpt $(TOP_FINAL_SCRIPTS),\
+		$(word 1,$(TOP_FINAL_ROUNDS)) $(TOP_DRC_REPAIR_ROUNDS))
+
+$(TOP_BUILD)/final_eco.stamp: flow-stamps $(TOP_BUILD)/5_3_final.odb $(TOP_HEAD_LIBS)
+	$(call content_stamp,$(TOP_BUILD)/5_3_final.odb $(TOP_BUILD)/reports/5_3_final/drc.rpt $(TOP_FINAL_SCRIPTS) \
+		flow/scripts/net_names.tcl,$(word 2,$(TOP_FINAL_ROUNDS)) $(TOP_DRC_REPAIR_ROUNDS))
 
 $(TOP_BUILD)/final.stamp: flow-stamps $(TOP_BUILD)/6_final.odb
 	$(call content_stamp,$(TOP_BUILD)/6_final.odb flow/scripts/top_final.tcl,)
@@ -216,26 +221,38 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/drc_repair.stamp
 	$(call top_route,top_route_drc_repair,$(TOP_BUILD)/5_2_route.odb,5_route,INPUT_DRC=$(TOP_BUILD)/reports/5_2_route/drc.rpt)
 	cat $(TOP_BUILD)/reports/5_route/drc_count.txt
 
-# Repair on extracted wires, as in the head (route_final): the wires are
-# extracted in a session of their own, then slew, setup and hold are
-# repaired on them, the changed cells' nets are routed again and the DRC
-# repair's rounds mend what that route leaves.
-TOP_FINAL_REPAIR := timing
+# Repair on extracted wires in two rounds, as in the head (route_final):
+# timing repair, then long-wire repeaters on the last slew misses. Each
+# round's wires are extracted in a session of their own; the changed cells'
+# nets are routed again and the DRC repair's rounds mend what that route
+# leaves.
+TOP_FINAL_ROUNDS := timing repeaters
 TOP_DRC_REPAIR_ROUNDS := 3
 
 $(TOP_BUILD)/reports/5_route/drc.rpt: $(TOP_BUILD)/5_route.odb
 	test -f $@
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/final_route.stamp
+$(TOP_BUILD)/reports/5_3_final/drc.rpt: $(TOP_BUILD)/5_3_final.odb
+	test -f $@
+
+# $(1) is the round's input stage, $(2) its output stage, $(3) the round.
+define top_final_round
 	@mkdir -p $(TOP_BUILD)/logs
-	$(TOP_ENV) INPUT_DB=$(TOP_BUILD)/5_route.odb OUTPUT_SPEF=$(TOP_BUILD)/5_route.spef \
-		$(TOP_OPENROAD) flow/scripts/extract.tcl > $(TOP_BUILD)/logs/5_3_extract.log 2>&1 \
-		|| { tail -20 $(TOP_BUILD)/logs/5_3_extract.log; exit 1; }
+	$(TOP_ENV) INPUT_DB=$(TOP_BUILD)/$(1).odb OUTPUT_SPEF=$(TOP_BUILD)/$(1).spef \
+		$(TOP_OPENROAD) flow/scripts/extract.tcl > $(TOP_BUILD)/logs/$(1)_extract.log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/logs/$(1)_extract.log; exit 1; }
 	rm -f $@.tmp.failed
-	$(call top_route,route_final,$(TOP_BUILD)/5_route.odb,6_final,ROUTE_SETUP=top_route_setup.tcl \
-		PARASITICS=$(TOP_BUILD)/5_route.spef INPUT_DRC=$(TOP_BUILD)/reports/5_route/drc.rpt \
-		FINAL_REPAIR=$(TOP_FINAL_REPAIR) DRC_REPAIR_ROUNDS=$(TOP_DRC_REPAIR_ROUNDS))
-	cat $(TOP_BUILD)/reports/6_final/drc_count.txt
+	$(call top_route,route_final,$(TOP_BUILD)/$(1).odb,$(2),ROUTE_SETUP=top_route_setup.tcl \
+		PARASITICS=$(TOP_BUILD)/$(1).spef INPUT_DRC=$(TOP_BUILD)/reports/$(1)/drc.rpt \
+		FINAL_REPAIR=$(3) DRC_REPAIR_ROUNDS=$(TOP_DRC_REPAIR_ROUNDS))
+	cat $(TOP_BUILD)/reports/$(2)/drc_count.txt
+endef
+
+$(TOP_BUILD)/5_3_final.odb: $(TOP_BUILD)/final_route.stamp
+	$(call top_final_round,5_route,5_3_final,$(word 1,$(TOP_FINAL_ROUNDS)))
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/final_eco.stamp
+	$(call top_final_round,5_3_final,6_final,$(word 2,$(TOP_FINAL_ROUNDS)))
 	$(call net_names,$@)
 
 # FINAL FILES
