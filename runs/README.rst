@@ -369,3 +369,25 @@ One row a run that decided something. Setup figures are at SS with 5% OCV and th
      - 1 in routing, 0 in the deck, 1 short in LVS
      - die 31,184, cells 8,458
      - head_top_closure.rst
+   * - final step in two rounds (timing repair, long-wire repeaters), full sign-off run
+     - head
+     - c635972
+     - GDS and views; ``signoff run --record``: SIGNOFF PASS, 29 passed
+     - +180.4 (extracted)
+     - 0
+     - +4.9 FF, +15.9 SS (extracted)
+     - 0
+     - 0 in routing, 0 in the deck (66 of 330 windows)
+     - die 31,184, cells 8,460
+     - head_top_closure.rst
+   * - change order on the two-round final head
+     - head (ECO)
+     - 5533f7b
+     - GDS and views (``make final-head-eco views-head-eco``)
+     - +110.7 (extracted)
+     - 0
+     - +5.1 FF, +16.1 SS (extracted)
+     - 0
+     - 0 in routing
+     - 163 cells added, 0 moved
+     - head_top_closure.rst

@@ -133,3 +133,24 @@ Head: full sign-off run
 ``signoff run signoff/lae_head.toml -j 8 --record`` on that final database and its GDS (build folder, scripts of commit 8952b78). Setup and hold pass at every corner in both modes, and so do clocks, IR (0.64% on VDD and 0.63% on VSS, against the head's 2%), power (55.5 mW), equivalence, the RTL proof, gate simulation, coverage, crossings and the rest listed below. Open: routing and LVS (the one M3 short, ``gen_lane[2].u_lane/_3737_`` to ``net9447`` at x = 160.821 um, y = 59.05 um) and electrical (5 pins over 0.32 ns at SS, worst ``wire6237/A`` 0.5095 ns and ``wire6418/A`` 0.3561 ns; 3 at TT and FF). The slack check failed only on its stale pending row, which is removed. DRC passes on the 66 of 330 windows the deck ran on, and the mutants check passes. The verdict line: ``SIGNOFF FAIL lae_head (not signed off): 25 passed; failed: slack; open: routing, lvs, electrical``. Figures (``runs/signoff.csv``): setup slack 0.1811 ns, hold slack 0.00497 ns, 34,088 timed endpoints, cell area 8,457.9 um2, wire length 469,770 um, 55.453 mW.
 
 Picture: ``doc/images/lae_head_routed.png`` (the final database). The bundles of M5 wires that run up channels A and C beside ``u_state_o0``'s and ``u_state_e1``'s pin edges, just outside the strips, show where the long nets to the SRAMs' upper pins go.
+
+Head: the final step's second round, long-wire repeaters
+---------------------------------------------------------
+
+Runs of 27 December. The 5 slew pins of the full run above are the inputs of repeaters at the far end of two-pin nets of 140 to 166 um, from the lane band's west half (x = 63 um) to ``u_state_e1``'s write-data pins in channel C (x = 163 um, y = 100 to 115 um), with about 37 fF of wire each. One of them, ``net9720`` into ``wire6237/A`` (0.510 ns), is driven by a BUFx2 (``wire9728``) that the final step's slew repair had put beside the driver: the repair reads the extracted wires, and a net that it creates has none, so it sized the buffer for a net with no wire. ``repair_design -slew_margin 10`` on the final database, tried in a scratch session, found 33 pins and inserted 17 BUFx2, none of them halfway along these nets, and left three of the five.
+
+The final step now runs a second round (``route_final.tcl``, round ``repeaters``; ``backend.mk`` and ``top.mk`` run the rounds ``timing`` then ``repeaters``, each on wires extracted in a session of its own): a BUFx16f goes halfway along each two-pin net whose load pin is within 5% of the slew limit on the extracted wires, on whichever L-shaped path has its midpoint clear of the macros, and the wires of the nets in the previous round's violations, and of those crossing their boxes, are taken up. Tried in a scratch folder at 8 threads (scripts of this change) on the final database of the run above: 8 pins within 5% of the limit, 8 repeaters (7 in the lane band at x = 144 to 157 um, one on a 72 um net in ``u_result``), the wires of 4 nets at the M3 short and of 8 + 48 nets on and crossing the new cells taken up; the route then stood at 926, 53, 48, 7, 2, 2 and 0 violations after its seven iterations (20 minutes in all). On its extracted wires (one corner a session): no pin over the slew or load limit at any corner; setup +180.4 ps at SS, +412.7 ps at TT; hold +15.9 ps at SS, +10.5 ps at TT, +4.9 ps at FF.
+
+``make final-head views-head`` in the build folder at 8 threads (commit c635972) then ran both rounds from the keep-out route. The first round repeated the final step of the run above exactly (5 buffers for 13 slew violations, 17 delay cells, 22 + 60 nets taken up, the same single M3 short, 31 minutes), and the second repeated the scratch trial exactly: 8 repeaters, 926, 53, 48, 7, 2, 2, 0 violations. The stage reports on the final database (one corner a session, extracted wires): setup +180.4 ps at SS, +412.7 ps at TT, +479.4 ps at FF; hold +15.9 ps at SS, +10.5 ps at TT, +4.9 ps at FF; clock-pin slew at most 59.1 ps at SS and 52.7 ps at TT. The head's views changed by at most 0.4 ps in their arcs and 0.2 ps in the port registers' latency (209.9 ps at FF against 209.7); the abstract is unchanged.
+
+Head: full sign-off run on the two-round final step
+---------------------------------------------------
+
+``signoff run signoff/lae_head.toml -j 8 --record`` on that final database and its GDS (build folder, head scripts of commit c635972, the same at 5533f7b) failed only on the three pending rows that its checks no longer needed (routing, LVS, electrical), which were removed (commit 6654bab); the run after it, at 4 jobs, gave ``SIGNOFF PASS lae_head: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record``. Its items, from its report: setup +180.4 ps and hold +4.9 ps (``runs/signoff.csv``: setup_slack_ns 0.180379, hold_slack_ns 0.004921); the worst slew 0.3037 ns at SS (``wire6040/A``) against 0.32, the worst load 12.3 fF against 23.04; port skew 46.4 ps at SS against 62.5 (410 port registers), clock-pin slew 52.7 ps at TT against 60; static drop 0.635% on VDD and 0.628% on VSS against the head's 2%; power 55.46 mW; LVS clean; no routing violation; the DRC deck with no violation on the 66 of 330 windows it ran (17,254 markers in 11 rules that stock blocks break too, not judged by the check); equivalence with 8 of 25,012 compare points resting on 20,000 random cycles; one head mutant survives (``!holding_full`` in ``head_result``), within the check's bar. Cell area 8,460.5 um2, wire length 470,009 um.
+
+Picture: ``doc/images/lae_head_routed.png`` (this final database).
+
+Change order on the two-round final head
+----------------------------------------
+
+``make final-head-eco views-head-eco`` in the build folder at 4 threads (commit 5533f7b) on that base: 163 cells added (149 ANDs on the decayed terms, 8 lane and 1 trunk flag buffers, 1 stage inverter, 2 flag registers on the clock leaf ``clock_far_net_99154``, 2 delay cells on the change's own hold paths), no cell of the base moved or resized, 1,308 fill cells taken out, 153 nets routed again; the route stood at 1,537, 102, 51, 5, 5 and 0 violations. Scan chain 3 now has 1,002 flops. On extracted wires: setup +110.7 ps at SS, +390.2 ps at TT; hold +16.1 ps at SS, +10.7 ps at TT, +5.1 ps at FF. The abstract equals the base's.

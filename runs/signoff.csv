@@ -6,18 +6,18 @@ lae_head,bench_conv_macs_per_cycle_kh14,187
 lae_head,bench_conv_macs_per_cycle_kh15,192
 lae_head,bench_tile_to_round_cycles,125
 lae_head,bench_token_layer_cycles,128
-lae_head,cell_area_um2,8457.89
+lae_head,cell_area_um2,8460.45
 lae_head,core_area_um2,30469.3
 lae_head,die_area_um2,31184.4
 lae_head,excepted_endpoints,0
 lae_head,exceptions,2
-lae_head,hold_slack_ns,0.00497
+lae_head,hold_slack_ns,0.004921
 lae_head,period_ns,1.25
-lae_head,power_mw,55.4526
-lae_head,setup_slack_ns,0.181105
+lae_head,power_mw,55.458
+lae_head,setup_slack_ns,0.180379
 lae_head,synth_cells,54595
 lae_head,timed_endpoints,34088
-lae_head,wire_length_um,469767
+lae_head,wire_length_um,470009
 lae_top,bench_conv_macs_per_cycle,192
 lae_top,bench_token_layer_cycles,128
 lae_top,cell_area_um2,9569.29
