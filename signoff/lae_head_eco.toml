@@ -18,7 +18,7 @@ gds = "$build/lae_head_eco/6_final.gds"
 start = "$build/lae_head/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["decay_clear_stage*"]
-reason = "The change order adds the two flag registers decay_clear_stage[0] and [1] on a leaf of the clock tree. Its gates, the flag's inverters and buffer, and the delay cells on its own hold paths (eco_*) are new cells, which placement does not count, and no cell of the base moves."
+reason = "The change order adds the two flag registers decay_clear_stage[0] and [1] on a leaf of the clock tree. Its gates, the flag's inverters and buffers, and the delay cells on its own hold paths (eco_*) are new cells, which placement does not count, and no cell of the base moves."
 
 [[goal]]
 figure = "eco_cells"

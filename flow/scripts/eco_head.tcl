@@ -26,6 +26,7 @@ set or_master [[ord::get_db] findMaster OR2x2_ASAP7_75t_R]
 set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 set inverter_master [[ord::get_db] findMaster INVx2_ASAP7_75t_R]
 set lane_master [[ord::get_db] findMaster INVx4_ASAP7_75t_R]
+set lane_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 
 # Database names escape brackets; the RTL's do not.
@@ -188,6 +189,7 @@ proc connect {inst pin net} {
 }
 
 set flag [dict create]
+set flag_low_lane [dict create]
 set flag_low [new_net eco_decay_clear_n]
 set index 0
 set targets [dict create]
@@ -206,8 +208,11 @@ foreach entry $gate_plan {
     set gate [new_inst $or_master eco_decay_gate_$index]
     connect $gate B [dict get $flag $lane]
   } else {
+    if {![dict exists $flag_low_lane $lane]} {
+      dict set flag_low_lane $lane [new_net eco_decay_clear_low_$lane]
+    }
     set gate [new_inst $and_master eco_decay_gate_$index]
-    connect $gate B $flag_low
+    connect $gate B [dict get $flag_low_lane $lane]
   }
   set gated [new_net eco_decay_term_$index]
   foreach iterm $loads {
@@ -221,11 +226,20 @@ foreach entry $gate_plan {
   incr index
 }
 
-# Each lane's flag from an inverter at the middle of its gates, all of them
-# from one buffer at the middle of the lanes.
+# Each lane's flag from an inverter at the middle of its gates, and its
+# inverted flag from a buffer there, all of them from one buffer at the
+# middle of the lanes. With the ANDs on the trunk's own net, its far end
+# read 0.396 ns of slew at SS.
 set lane_drivers {}
 dict for {lane net} $flag {
   set driver [new_inst $lane_master eco_decay_clear_lane_$lane]
+  connect $driver A $flag_low
+  connect $driver Y $net
+  dict set targets $driver [centroid [dict get $lane_points $lane]]
+  lappend lane_drivers [dict get $targets $driver]
+}
+dict for {lane net} $flag_low_lane {
+  set driver [new_inst $lane_buffer_master eco_decay_clear_low_$lane]
   connect $driver A $flag_low
   connect $driver Y $net
   dict set targets $driver [centroid [dict get $lane_points $lane]]
@@ -279,20 +293,14 @@ if {![dict exists $registers $flag_source]} {
   error "no register $flag_source"
 }
 set source_register [dict get $registers $flag_source]
-set source_net ""
-foreach iterm [[[$source_register findITerm QN] getNet] getITerms] {
-  if {[$iterm isInputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]]} {
-    set source_net [[[$iterm getInst] findITerm Y] getNet]
-    break
-  }
-}
-if {$source_net eq ""} {
-  set source_net [new_net eco_decay_clear_source]
-  set inverter [new_inst $inverter_master eco_decay_clear_source_inverter]
-  connect $inverter A [[$source_register findITerm QN] getNet]
-  connect $inverter Y $source_net
-  dict set targets $inverter [center $source_register]
-}
+# The flag is taken from the source register's QN by an inverter of its
+# own beside it. Taken from the inverter already there, the long branch to
+# the flag registers left 0.468 ns of slew on the base's stage_start[3] input.
+set source_net [new_net eco_decay_clear_source]
+set inverter [new_inst $lane_master eco_decay_clear_source_inverter]
+connect $inverter A [[$source_register findITerm QN] getNet]
+connect $inverter Y $source_net
+dict set targets $inverter [center $source_register]
 
 set stage3 [new_inst $flop_master [escaped [lindex $flag_registers 0]]]
 set stage4 [new_inst $flop_master [escaped [lindex $flag_registers 1]]]
@@ -531,7 +539,7 @@ foreach violation [read_violations $report_dir/drc.rpt] {
 
 set summary [open $report_dir/eco_summary.txt w]
 puts $summary "cells added [llength $added]"
-foreach kind {eco_decay_gate eco_decay_clear_lane eco_decay_clear_trunk eco_decay_clear_source eco_decay_clear_stage3} {
+foreach kind {eco_decay_gate eco_decay_clear_lane eco_decay_clear_low eco_decay_clear_trunk eco_decay_clear_source eco_decay_clear_stage3} {
   set count 0
   foreach inst $added {
     if {[string match ${kind}* [$inst getName]] && ![string match SDF* [[$inst getMaster] getName]]} {
