@@ -227,7 +227,8 @@ foreach entry $gate_plan {
 }
 
 # Each lane's flag from an inverter at the middle of its gates, and its
-# inverted flag from a buffer there, all of them from one buffer at the
+# inverted flag from a buffer there (no cell takes a net's name: the SPEF's
+# name map then holds both, and sign-off found the net without parasitics), all of them from one buffer at the
 # middle of the lanes. With the ANDs on the trunk's own net, its far end
 # read 0.396 ns of slew at SS.
 set lane_drivers {}
@@ -239,7 +240,7 @@ dict for {lane net} $flag {
   lappend lane_drivers [dict get $targets $driver]
 }
 dict for {lane net} $flag_low_lane {
-  set driver [new_inst $lane_buffer_master eco_decay_clear_low_$lane]
+  set driver [new_inst $lane_buffer_master eco_decay_clear_buffer_$lane]
   connect $driver A $flag_low
   connect $driver Y $net
   dict set targets $driver [centroid [dict get $lane_points $lane]]
@@ -539,7 +540,7 @@ foreach violation [read_violations $report_dir/drc.rpt] {
 
 set summary [open $report_dir/eco_summary.txt w]
 puts $summary "cells added [llength $added]"
-foreach kind {eco_decay_gate eco_decay_clear_lane eco_decay_clear_low eco_decay_clear_trunk eco_decay_clear_source eco_decay_clear_stage3} {
+foreach kind {eco_decay_gate eco_decay_clear_lane eco_decay_clear_buffer eco_decay_clear_trunk eco_decay_clear_source eco_decay_clear_stage3} {
   set count 0
   foreach inst $added {
     if {[string match ${kind}* [$inst getName]] && ![string match SDF* [[$inst getMaster] getName]]} {
