@@ -380,14 +380,25 @@ One row a run that decided something. Setup figures are at SS with 5% OCV and th
      - 0 in routing, 0 in the deck (66 of 330 windows)
      - die 31,184, cells 8,460
      - head_top_closure.rst
-   * - change order on the two-round final head
+   * - change order on the two-round final head, first run
      - head (ECO)
      - 5533f7b
-     - GDS and views (``make final-head-eco views-head-eco``)
+     - GDS and views; sign-off (not recorded) failed electrical on 7 pins of the change's own nets
      - +110.7 (extracted)
      - 0
      - +5.1 FF, +16.1 SS (extracted)
      - 0
      - 0 in routing
      - 163 cells added, 0 moved
+     - head_top_closure.rst
+   * - change order with the lanes' flag buffers and its own source inverter
+     - head (ECO)
+     - 32b822e
+     - GDS and views (``make final-head-eco views-head-eco``)
+     - +178.2 (extracted)
+     - 0
+     - +4.9 FF, +16.2 SS (extracted)
+     - 0
+     - 0 in routing
+     - 169 cells added, 0 moved
      - head_top_closure.rst

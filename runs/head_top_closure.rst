@@ -153,4 +153,22 @@ Picture: ``doc/images/lae_head_routed.png`` (this final database).
 Change order on the two-round final head
 ----------------------------------------
 
-``make final-head-eco views-head-eco`` in the build folder at 4 threads (commit 5533f7b) on that base: 163 cells added (149 ANDs on the decayed terms, 8 lane and 1 trunk flag buffers, 1 stage inverter, 2 flag registers on the clock leaf ``clock_far_net_99154``, 2 delay cells on the change's own hold paths), no cell of the base moved or resized, 1,308 fill cells taken out, 153 nets routed again; the route stood at 1,537, 102, 51, 5, 5 and 0 violations. Scan chain 3 now has 1,002 flops. On extracted wires: setup +110.7 ps at SS, +390.2 ps at TT; hold +16.1 ps at SS, +10.7 ps at TT, +5.1 ps at FF. The abstract equals the base's.
+``make final-head-eco views-head-eco`` in the build folder at 4 threads on that base. The first run (commit 5533f7b) added 163 cells, moved none and routed clean (1,537, 102, 51, 5, 5, 0), with setup +110.7 ps at SS and hold +5.1 ps at FF, but its full sign-off run failed ``electrical`` on 7 pins at SS, all on the change's own nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Slew at SS (ns)
+     - Cause
+   * - ``eco_hold_19754/A``
+     - 0.514
+     - delay cell at the first flag register, at the far end of the flag's branch from the sequencer
+   * - ``u_sequencer/stage_start[3]$_DFF_P_/D``
+     - 0.468
+     - the branch hung on the base inverter that drives this input
+   * - ``eco_decay_clear_lane_7/A``, ``eco_decay_gate_139/B``
+     - 0.397, 0.396
+     - the trunk's one net reaching the lane inverters and every AND gate of the lanes
+
+The stage now takes the flag from the source register's QN by an inverter of its own beside it, and gives each lane a buffer for the inverted flag next to the lane's inverter, so that the trunk drives 13 cells (commit 97e8a52). That run's sign-off found five nets without parasitics: the new buffers bore their nets' names, and the SPEF's name map held both. The buffers are named ``eco_decay_clear_buffer_N`` since (commit 32b822e). Its run: 169 cells added (149 gates, 8 lane inverters, 5 lane buffers, the trunk, the source inverter, the stage inverter, 2 flag registers on the clock leaf ``clock_far_net_99154``, 2 delay cells), no cell of the base moved or resized, 1,368 fill cells taken out, 153 nets routed again, the route at 1,453, 96, 57, 4, 3, 3 and 0 violations. On extracted wires: setup +178.2 ps at SS, +413.1 ps at TT; hold +16.2 ps at SS, +10.7 ps at TT, +4.9 ps at FF. Scan chain 3 has 1,002 flops. The abstract equals the base's.
