@@ -10,7 +10,8 @@ HEAD_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 # run of 8 on 15 cores.
 # A run repeats exactly only at the same count.
 HEAD_ROUTE_THREADS := 8
-HEAD_ROUTE_SETUP = $(HEAD_SDC) flow/scripts/corners.tcl flow/scripts/clock_tree.tcl flow/scripts/route_setup.tcl
+HEAD_ROUTE_SETUP = $(HEAD_SDC) flow/scripts/corners.tcl flow/scripts/clock_tree.tcl flow/scripts/route_setup.tcl \
+	flow/scripts/route_global_procs.tcl
 
 # The final step repairs slew, setup and hold on the extracted wires and
 # routes the changed cells' nets again. No round of DRC repair runs on the

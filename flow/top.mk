@@ -147,7 +147,7 @@ $(TOP_BUILD)/cts.stamp: flow-stamps $(TOP_BUILD)/3_place.odb $(TOP_HEAD_LIBS)
 		flow/scripts/top_vt.tcl flow/scripts/top_cts.tcl,)
 
 TOP_ROUTE_SETUP = $(TOP_SDC) $(TOP_HEAD_LIBS) flow/scripts/corners.tcl flow/scripts/top_vt.tcl \
-	flow/scripts/top_route_setup.tcl
+	flow/scripts/top_route_setup.tcl flow/scripts/route_global_procs.tcl
 
 $(TOP_BUILD)/global_route.stamp: flow-stamps $(TOP_BUILD)/4_cts.odb $(TOP_HEAD_LIBS)
 	$(call content_stamp,$(TOP_BUILD)/4_cts.odb $(TOP_ROUTE_SETUP) flow/scripts/top_route_global.tcl,)
@@ -156,9 +156,12 @@ $(TOP_BUILD)/detail_route.stamp: flow-stamps $(TOP_BUILD)/5_1_grt.odb $(TOP_HEAD
 	$(call content_stamp,$(TOP_BUILD)/5_1_grt.odb $(TOP_ROUTE_SETUP) flow/scripts/route_detail_procs.tcl \
 		flow/scripts/top_route_detail.tcl,)
 
+# DRC repair rounds, in the repair step and after each final round
+TOP_DRC_REPAIR_ROUNDS := 3
+
 $(TOP_BUILD)/drc_repair.stamp: flow-stamps $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/reports/5_2_route/drc.rpt $(TOP_HEAD_LIBS)
 	$(call content_stamp,$(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/reports/5_2_route/drc.rpt $(TOP_ROUTE_SETUP) \
-		flow/scripts/route_detail_procs.tcl flow/scripts/route_drc_procs.tcl flow/scripts/top_route_drc_repair.tcl,)
+		flow/scripts/route_detail_procs.tcl flow/scripts/route_drc_procs.tcl flow/scripts/route_drc_repair.tcl,$(TOP_DRC_REPAIR_ROUNDS))
 
 TOP_FINAL_SCRIPTS = $(TOP_ROUTE_SETUP) flow/scripts/route_detail_procs.tcl flow/scripts/route_drc_procs.tcl \
 	flow/scripts/extract.tcl flow/scripts/route_final.tcl
@@ -218,7 +221,8 @@ $(TOP_BUILD)/reports/5_2_route/drc.rpt: $(TOP_BUILD)/5_2_route.odb
 
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/drc_repair.stamp
 	rm -f $@.tmp.failed
-	$(call top_route,top_route_drc_repair,$(TOP_BUILD)/5_2_route.odb,5_route,INPUT_DRC=$(TOP_BUILD)/reports/5_2_route/drc.rpt)
+	$(call top_route,route_drc_repair,$(TOP_BUILD)/5_2_route.odb,5_route,INPUT_DRC=$(TOP_BUILD)/reports/5_2_route/drc.rpt \
+		ROUTE_SETUP=top_route_setup.tcl DRC_REPAIR_ROUNDS=$(TOP_DRC_REPAIR_ROUNDS))
 	cat $(TOP_BUILD)/reports/5_route/drc_count.txt
 
 # Repair on extracted wires in two rounds, as in the head (route_final):
@@ -227,7 +231,6 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/drc_repair.stamp
 # nets are routed again and the DRC repair's rounds mend what that route
 # leaves.
 TOP_FINAL_ROUNDS := timing repeaters
-TOP_DRC_REPAIR_ROUNDS := 3
 
 $(TOP_BUILD)/reports/5_route/drc.rpt: $(TOP_BUILD)/5_route.odb
 	test -f $@

@@ -1,9 +1,9 @@
 # Procedures of the routing steps from detailed routing on: the head's
-# route_detail, route_drc_repair and route_final, and the top's
-# top_route_detail and top_route_drc_repair. The fill and cell-place
-# procedures serve the head only; the top fills in its global step. The DRC
-# repair's own procedures are in route_drc_procs.tcl, so that editing them
-# reruns no detailed route.
+# route_detail, the top's top_route_detail, and route_drc_repair and
+# route_final for both. The fill procedure serves the head only; the top
+# fills in its global step (place_top_fill). The DRC repair's own
+# procedures are in route_drc_procs.tcl, so that editing them reruns no
+# detailed route.
 
 # DECAP AND FILL
 # Every free site, so that the rows' wells and implants stay continuous.

@@ -1,6 +1,5 @@
-# Procedures of the DRC repair on a routed database (the head's
-# route_drc_repair and route_final, the top's top_route_drc_repair), after
-# route_detail_procs.tcl.
+# Procedures of the DRC repair on a routed database (route_drc_repair and
+# route_final, for the head and the top), after route_detail_procs.tcl.
 
 # DRC REPAIR ON THE ROUTED DATABASE
 # The router's last iterations stop improving on a few tiles where many pins

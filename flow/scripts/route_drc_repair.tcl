@@ -1,9 +1,13 @@
-# Head routing, fourth step: the detailed route's last violations repaired on
+# Routing, DRC repair step: the detailed route's last violations repaired on
 # the routed database, in as many rounds as DRC_REPAIR_ROUNDS gives
 # (route_drc_procs). Ends with no violation, or stops with the database kept
 # as .failed. With no rounds the step only counts and places what the
-# detailed route left.
-source $::env(FLOW_SCRIPTS)/route_setup.tcl
+# detailed route left. The top runs it in its own session (ROUTE_SETUP).
+if {[info exists ::env(ROUTE_SETUP)]} {
+  source $::env(FLOW_SCRIPTS)/$::env(ROUTE_SETUP)
+} else {
+  source $::env(FLOW_SCRIPTS)/route_setup.tcl
+}
 source $::env(FLOW_SCRIPTS)/route_detail_procs.tcl
 source $::env(FLOW_SCRIPTS)/route_drc_procs.tcl
 

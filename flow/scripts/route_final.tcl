@@ -12,20 +12,11 @@ source $::env(FLOW_SCRIPTS)/route_drc_procs.tcl
 # Placed again with the recipe the level used before detailed routing, so
 # that every gap the repair left alone gets the same cells.
 proc refill {} {
-  if {![info exists ::env(ROUTE_SETUP)]} {
+  if {[info exists ::env(ROUTE_SETUP)]} {
+    place_top_fill
+  } else {
     place_fill
-    return
   }
-  unset_dont_use [get_lib_cells */FILLERxp5_ASAP7_75t_*]
-  set fill_cells {}
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    foreach vt {L R SL} {
-      lappend fill_cells ${cell}_ASAP7_75t_$vt
-    }
-  }
-  filler_placement -prefix DECAP_ $fill_cells
-  global_connect
-  check_placement
 }
 
 # REPAIR ON EXTRACTED WIRES

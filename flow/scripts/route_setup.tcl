@@ -30,42 +30,9 @@ set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.15
 
-# Global routing with the overflow counted from the router's own table. Any
-# overflow stops the flow, with the congested places listed.
-proc route_globally {report} {
-  global report_dir
-  tee -file $report_dir/$report.log [list global_route -allow_congestion -congestion_iterations 50 -verbose \
-    -congestion_report_file $report_dir/$report.rpt]
-  set overflow ""
-  set source [open $report_dir/$report.log]
-  while {[gets $source line] >= 0} {
-    if {[regexp {^Total\s+\d+\s+\d+\s+[-\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
-      set overflow $total
-    }
-  }
-  close $source
-  if {$overflow eq ""} {
-    error "no overflow total found in $report_dir/$report.log"
-  }
-  return $overflow
-}
+source $::env(FLOW_SCRIPTS)/route_global_procs.tcl
 
-# Gcells over capacity in a congestion report, for the incremental route,
-# which prints no table
-proc count_markers {report} {
-  set count 0
-  if {[file exists $report]} {
-    set source [open $report]
-    while {[gets $source line] >= 0} {
-      if {[string match "violation type:*" $line]} {
-        incr count
-      }
-    }
-    close $source
-  }
-  return $count
-}
-
+# Any overflow stops the flow, with the congested places listed.
 proc write_overflow {overflow} {
   global report_dir
   set file [open $report_dir/overflow.txt w]

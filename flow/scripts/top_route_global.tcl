@@ -101,22 +101,7 @@ global_connect
 check_antennas -report_file $report_dir/antennas.log
 
 # DECAP AND FILL
-# Decap is placed before detailed routing, since each has M1 shapes of its
-# own. Its widths cannot close every gap in a row (DPL-0002 on a gap of 163
-# sites), so the plain fillers close the rest in the same call. A gap takes
-# the Vt implant of its neighbours, so every Vt has its own. The one-site
-# filler is among the cells that synthesis may not use, and the placer
-# skips those.
-unset_dont_use [get_lib_cells */FILLERxp5_ASAP7_75t_*]
-set fill_cells {}
-foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  foreach vt {L R SL} {
-    lappend fill_cells ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement -prefix DECAP_ $fill_cells
-global_connect
-check_placement
+place_top_fill
 
 estimate_parasitics -global_routing
 report_slack "after repair"

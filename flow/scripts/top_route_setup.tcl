@@ -1,5 +1,5 @@
 # Routing of the top: the session that each step starts from. Each step is a
-# script of its own (top_route_global, top_route_detail, top_route_drc_repair,
+# script of its own (top_route_global, top_route_detail, and route_drc_repair
 # and route_final, shared with the head), so that editing one reruns only
 # that step and those after it.
 source $::env(FLOW_SCRIPTS)/corners.tcl
@@ -26,25 +26,7 @@ file mkdir $report_dir
 set_routing_layers -signal M2-M7 -clock M3-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-# Global routing with the overflow counted from the router's own table. Any
-# overflow stops the flow, with the congested places listed.
-proc route_globally {report} {
-  global report_dir
-  tee -file $report_dir/$report.log [list global_route -allow_congestion -congestion_iterations 50 -verbose \
-    -congestion_report_file $report_dir/$report.rpt]
-  set overflow ""
-  set source [open $report_dir/$report.log]
-  while {[gets $source line] >= 0} {
-    if {[regexp {^Total\s+\d+\s+\d+\s+[-\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
-      set overflow $total
-    }
-  }
-  close $source
-  if {$overflow eq ""} {
-    error "no overflow total found in $report_dir/$report.log"
-  }
-  return $overflow
-}
+source $::env(FLOW_SCRIPTS)/route_global_procs.tcl
 
 proc report_slack {label} {
   puts "$label:"
@@ -54,20 +36,22 @@ proc report_slack {label} {
   report_tns -min
 }
 
-# Gcells over capacity in a congestion report. The incremental route prints
-# no table, so its report is counted instead; the full route's report is
-# counted too, since it lists gcells over capacity in the two-dimensional
-# route even where the layer assignment's table ends with no overflow.
-proc count_markers {report} {
-  set count 0
-  if {[file exists $report]} {
-    set source [open $report]
-    while {[gets $source line] >= 0} {
-      if {[string match "violation type:*" $line]} {
-        incr count
-      }
+# DECAP AND FILL
+# Decap is placed before detailed routing, since each has M1 shapes of its
+# own. Its widths cannot close every gap in a row (DPL-0002 on a gap of 163
+# sites), so the plain fillers close the rest in the same call. A gap takes
+# the Vt implant of its neighbours, so every Vt has its own. The one-site
+# filler is among the cells that synthesis may not use, and the placer
+# skips those.
+proc place_top_fill {} {
+  unset_dont_use [get_lib_cells */FILLERxp5_ASAP7_75t_*]
+  set fill_cells {}
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    foreach vt {L R SL} {
+      lappend fill_cells ${cell}_ASAP7_75t_$vt
     }
-    close $source
   }
-  return $count
+  filler_placement -prefix DECAP_ $fill_cells
+  global_connect
+  check_placement
 }
