@@ -68,7 +68,8 @@ $(HEAD_BUILD)/final_eco.stamp: flow-stamps $(HEAD_BUILD)/5_3_final.odb
 		flow/scripts/net_names.tcl,$(HEAD_ROUTE_THREADS) $(word 2,$(HEAD_FINAL_ROUNDS)) $(HEAD_DRC_REPAIR_ROUNDS))
 
 $(HEAD_BUILD)/reports/%/timing.stamp: flow-stamps $(HEAD_BUILD)/%.odb
-	$(call content_stamp,$(HEAD_BUILD)/$*.odb $(HEAD_SDC) flow/scripts/corners.tcl flow/scripts/stage_report.tcl)
+	$(call content_stamp,$(HEAD_BUILD)/$*.odb $(HEAD_SDC) flow/scripts/corners.tcl flow/scripts/stage_report.tcl \
+		flow/scripts/stage_slack.tcl)
 
 # CLOCK TREE
 $(HEAD_BUILD)/4_cts.odb: $(HEAD_BUILD)/cts.stamp

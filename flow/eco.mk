@@ -30,7 +30,7 @@ $(ECO_HEAD)/eco.stamp: flow-stamps $(HEAD_BUILD)/6_final.odb $(HEAD_BUILD)/6_fin
 
 $(ECO_HEAD)/reports/6_final/timing.stamp: flow-stamps $(ECO_HEAD)/6_final.odb $(ECO_HEAD)/6_final.spef
 	$(call content_stamp,$(ECO_HEAD)/6_final.odb $(ECO_HEAD)/6_final.spef $(HEAD_SDC) \
-		flow/scripts/corners.tcl flow/scripts/stage_report.tcl)
+		flow/scripts/corners.tcl flow/scripts/stage_report.tcl flow/scripts/stage_slack.tcl)
 
 # CHANGE
 # Like the base's final step, the stage keeps its database when the route
@@ -84,7 +84,7 @@ $(ECO_TOP)/gds.stamp: flow-stamps $(TOP_BUILD)/6_final.def $(ECO_HEAD)/6_final.g
 
 $(ECO_TOP)/reports/6_final/timing.stamp: flow-stamps $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(ECO_HEAD_VIEWS)
 	$(call content_stamp,$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(ECO_HEAD_VIEWS) $(TOP_SDC) \
-		flow/scripts/corners.tcl flow/scripts/top_report.tcl,)
+		flow/scripts/corners.tcl flow/scripts/top_report.tcl flow/scripts/stage_slack.tcl,)
 
 $(ECO_TOP)/lae_top.lyt: $(TOP_KLAYOUT_TECH) $(ECO_TOP_LEFS)
 	@mkdir -p $(@D)

@@ -181,7 +181,7 @@ $(TOP_BUILD)/gds.stamp: flow-stamps $(TOP_BUILD)/6_final.def $(TOP_GDS_HEADS)
 
 $(TOP_BUILD)/reports/%/timing.stamp: flow-stamps $(TOP_BUILD)/%.odb $(TOP_HEAD_LIB_TYPICAL) $(TOP_HEAD_LIBS)
 	$(call content_stamp,$(TOP_BUILD)/$*.odb $(TOP_SDC) $(TOP_HEAD_LIBS) flow/scripts/corners.tcl \
-		flow/scripts/top_report.tcl,)
+		flow/scripts/top_report.tcl flow/scripts/stage_slack.tcl,)
 
 $(TOP_BUILD)/reports/6_final/timing.stamp: $(TOP_BUILD)/6_final.spef
 

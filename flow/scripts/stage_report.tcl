@@ -26,29 +26,7 @@ if {$::env(INPUT_SPEF) ne ""} {
   set parasitics "estimated from the placement"
 }
 
-# SLACK
-# With the SDC's 5% derates and uncertainty, clocks propagated.
-proc total_negative {delay} {
-  set total 0.0
-  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-    set total [expr {$total + [$path_end slack]}]
-  }
-  return [expr {$total * 1e12}]
-}
-# Path ends are read at once, since any later timing command frees them.
-proc worst {delay} {
-  set path_end [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
-  return [expr {[$path_end slack] * 1e12}]
-}
-set setup_worst [worst max]
-set setup_total [total_negative max]
-set hold_worst [worst min]
-set hold_total [total_negative min]
-
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $report_dir/setup_paths_$corner.txt
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $report_dir/hold_paths_$corner.txt
+source $::env(FLOW_SCRIPTS)/stage_slack.tcl
 
 # CLOCK TREE
 # Every pin from the port through the tree's buffers and the clock gates to
@@ -113,9 +91,7 @@ report_clock_latency -digits 1 >> $report_dir/clock_skew_$corner.txt
 
 # SUMMARY
 set summary [open $report_dir/timing_$corner.txt w]
-puts $summary "$stage at the $corner corner, parasitics $parasitics"
-puts $summary [format "  setup  worst %8.1f ps  total %10.1f ps" $setup_worst $setup_total]
-puts $summary [format "  hold   worst %8.1f ps  total %10.1f ps" $hold_worst $hold_total]
+puts $summary $slack_summary
 puts $summary [format "  clock  %d sinks, latency %.1f to %.1f ps (mean %.1f), spread %.1f ps" \
   [llength $latencies] [lindex $latencies 0] [lindex $latencies end] $mean \
   [expr {[lindex $latencies end] - [lindex $latencies 0]}]]

@@ -33,27 +33,7 @@ if {$::env(INPUT_SPEF) ne ""} {
   set parasitics "estimated from the placement"
 }
 
-# SLACK
-proc total_negative {delay} {
-  set total 0.0
-  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-    set total [expr {$total + [$path_end slack]}]
-  }
-  return [expr {$total * 1e12}]
-}
-proc worst {delay} {
-  set path_end [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
-  return [expr {[$path_end slack] * 1e12}]
-}
-set setup_worst [worst max]
-set setup_total [total_negative max]
-set hold_worst [worst min]
-set hold_total [total_negative min]
-
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $report_dir/setup_paths_$corner.txt
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $report_dir/hold_paths_$corner.txt
+source $::env(FLOW_SCRIPTS)/stage_slack.tcl
 
 # CLOCK ARRIVALS
 # Registers by clock, and the heads' clock pins.
@@ -76,9 +56,7 @@ foreach inst [$block getInsts] {
 }
 
 set summary [open $report_dir/timing_$corner.txt w]
-puts $summary "$stage at the $corner corner, parasitics $parasitics"
-puts $summary [format "  setup  worst %8.1f ps  total %10.1f ps" $setup_worst $setup_total]
-puts $summary [format "  hold   worst %8.1f ps  total %10.1f ps" $hold_worst $hold_total]
+puts $summary $slack_summary
 dict for {group pairs} $arrivals {
   set times [lsort -real [lmap pair $pairs {lindex $pair 0}]]
   set slews [lsort -real [lmap pair $pairs {lindex $pair 1}]]
