@@ -174,7 +174,7 @@ $(TOP_BUILD)/final_eco.stamp: flow-stamps $(TOP_BUILD)/5_3_final.odb $(TOP_HEAD_
 		flow/scripts/net_names.tcl,$(word 2,$(TOP_FINAL_ROUNDS)) $(TOP_DRC_REPAIR_ROUNDS))
 
 $(TOP_BUILD)/final.stamp: flow-stamps $(TOP_BUILD)/6_final.odb
-	$(call content_stamp,$(TOP_BUILD)/6_final.odb flow/scripts/top_final.tcl,)
+	$(call content_stamp,$(TOP_BUILD)/6_final.odb flow/scripts/final.tcl,)
 
 $(TOP_BUILD)/gds.stamp: flow-stamps $(TOP_BUILD)/6_final.def $(TOP_GDS_HEADS)
 	$(call content_stamp,$(TOP_BUILD)/6_final.def $(TOP_KLAYOUT_TECH) $(TOP_GDS_LIBRARIES) $(TOP_LEFS),$(TOP_GDS_EMPTY))
@@ -263,7 +263,7 @@ $(TOP_BUILD)/6_final.def: $(TOP_BUILD)/final.stamp
 	@mkdir -p $(TOP_BUILD)/logs
 	$(TOP_ENV) INPUT_DB=$(TOP_BUILD)/6_final.odb IMAGE=$(TOP_BUILD)/6_final.png QT_QPA_PLATFORM=offscreen \
 		OUTPUT_DEF=$@.tmp OUTPUT_NETLIST=$(TOP_BUILD)/6_final.v OUTPUT_SPEF=$(TOP_BUILD)/6_final.spef \
-		$(TOP_OPENROAD) flow/scripts/top_final.tcl > $(TOP_BUILD)/logs/6_final.log 2>&1 \
+		$(TOP_OPENROAD) flow/scripts/final.tcl > $(TOP_BUILD)/logs/6_final.log 2>&1 \
 		|| { tail -30 $(TOP_BUILD)/logs/6_final.log; exit 1; }
 	mv $@.tmp $@
 

@@ -9,7 +9,7 @@ write_def $::env(OUTPUT_DEF)
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
-    if {[string match *TAPCELL* [$master getName]] || [string match DECAP* [$master getName]] || [string match FILLER* [$master getName]]} {
+    if {[regexp {^(TAPCELL|DECAP|FILLER)} [$master getName]]} {
       lappend physical [$master getName]
     }
   }
@@ -23,11 +23,12 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(OUTPUT_SPEF)
 
 # PICTURE
-# Wires of M2 to M5 over the cells. Fill, decap and taps would hide the rest.
+# Wires of M2 and up over the cells and macros. Fill, decap and taps would
+# hide the rest. The head has no wire above M5, so V5 and V6 are empty there.
 set view {
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Rows/*" visible false
-  foreach layer {M1 V1 V2 V3 V4} {
+  foreach layer {M1 V1 V2 V3 V4 V5 V6} {
     gui::set_display_controls "Layers/$layer" visible false
   }
   gui::set_display_controls "Misc/Scale bar" visible true
