@@ -10,7 +10,8 @@ HEAD_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 # run of 8 on 15 cores.
 # A run repeats exactly only at the same count.
 HEAD_ROUTE_THREADS := 8
-HEAD_ROUTE_SETUP = $(HEAD_SDC) flow/scripts/corners.tcl flow/scripts/clock_tree.tcl flow/scripts/route_setup.tcl
+HEAD_ROUTE_SETUP = $(HEAD_SDC) flow/scripts/corners.tcl flow/scripts/clock_tree.tcl flow/scripts/route_setup.tcl \
+	flow/scripts/route_global_procs.tcl
 
 # The final step repairs slew, setup and hold on the extracted wires and
 # routes the changed cells' nets again. No round of DRC repair runs on the
@@ -67,7 +68,8 @@ $(HEAD_BUILD)/final_eco.stamp: flow-stamps $(HEAD_BUILD)/5_3_final.odb
 		flow/scripts/net_names.tcl,$(HEAD_ROUTE_THREADS) $(word 2,$(HEAD_FINAL_ROUNDS)) $(HEAD_DRC_REPAIR_ROUNDS))
 
 $(HEAD_BUILD)/reports/%/timing.stamp: flow-stamps $(HEAD_BUILD)/%.odb
-	$(call content_stamp,$(HEAD_BUILD)/$*.odb $(HEAD_SDC) flow/scripts/corners.tcl flow/scripts/stage_report.tcl)
+	$(call content_stamp,$(HEAD_BUILD)/$*.odb $(HEAD_SDC) flow/scripts/corners.tcl flow/scripts/stage_report.tcl \
+		flow/scripts/stage_slack.tcl)
 
 # CLOCK TREE
 $(HEAD_BUILD)/4_cts.odb: $(HEAD_BUILD)/cts.stamp

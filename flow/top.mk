@@ -147,7 +147,7 @@ $(TOP_BUILD)/cts.stamp: flow-stamps $(TOP_BUILD)/3_place.odb $(TOP_HEAD_LIBS)
 		flow/scripts/top_vt.tcl flow/scripts/top_cts.tcl,)
 
 TOP_ROUTE_SETUP = $(TOP_SDC) $(TOP_HEAD_LIBS) flow/scripts/corners.tcl flow/scripts/top_vt.tcl \
-	flow/scripts/top_route_setup.tcl
+	flow/scripts/top_route_setup.tcl flow/scripts/route_global_procs.tcl
 
 $(TOP_BUILD)/global_route.stamp: flow-stamps $(TOP_BUILD)/4_cts.odb $(TOP_HEAD_LIBS)
 	$(call content_stamp,$(TOP_BUILD)/4_cts.odb $(TOP_ROUTE_SETUP) flow/scripts/top_route_global.tcl,)
@@ -156,9 +156,12 @@ $(TOP_BUILD)/detail_route.stamp: flow-stamps $(TOP_BUILD)/5_1_grt.odb $(TOP_HEAD
 	$(call content_stamp,$(TOP_BUILD)/5_1_grt.odb $(TOP_ROUTE_SETUP) flow/scripts/route_detail_procs.tcl \
 		flow/scripts/top_route_detail.tcl,)
 
+# DRC repair rounds, in the repair step and after each final round
+TOP_DRC_REPAIR_ROUNDS := 3
+
 $(TOP_BUILD)/drc_repair.stamp: flow-stamps $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/reports/5_2_route/drc.rpt $(TOP_HEAD_LIBS)
 	$(call content_stamp,$(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/reports/5_2_route/drc.rpt $(TOP_ROUTE_SETUP) \
-		flow/scripts/route_detail_procs.tcl flow/scripts/route_drc_procs.tcl flow/scripts/top_route_drc_repair.tcl,)
+		flow/scripts/route_detail_procs.tcl flow/scripts/route_drc_procs.tcl flow/scripts/route_drc_repair.tcl,$(TOP_DRC_REPAIR_ROUNDS))
 
 TOP_FINAL_SCRIPTS = $(TOP_ROUTE_SETUP) flow/scripts/route_detail_procs.tcl flow/scripts/route_drc_procs.tcl \
 	flow/scripts/extract.tcl flow/scripts/route_final.tcl
@@ -171,14 +174,14 @@ $(TOP_BUILD)/final_eco.stamp: flow-stamps $(TOP_BUILD)/5_3_final.odb $(TOP_HEAD_
 		flow/scripts/net_names.tcl,$(word 2,$(TOP_FINAL_ROUNDS)) $(TOP_DRC_REPAIR_ROUNDS))
 
 $(TOP_BUILD)/final.stamp: flow-stamps $(TOP_BUILD)/6_final.odb
-	$(call content_stamp,$(TOP_BUILD)/6_final.odb flow/scripts/top_final.tcl,)
+	$(call content_stamp,$(TOP_BUILD)/6_final.odb flow/scripts/final.tcl,)
 
 $(TOP_BUILD)/gds.stamp: flow-stamps $(TOP_BUILD)/6_final.def $(TOP_GDS_HEADS)
 	$(call content_stamp,$(TOP_BUILD)/6_final.def $(TOP_KLAYOUT_TECH) $(TOP_GDS_LIBRARIES) $(TOP_LEFS),$(TOP_GDS_EMPTY))
 
 $(TOP_BUILD)/reports/%/timing.stamp: flow-stamps $(TOP_BUILD)/%.odb $(TOP_HEAD_LIB_TYPICAL) $(TOP_HEAD_LIBS)
 	$(call content_stamp,$(TOP_BUILD)/$*.odb $(TOP_SDC) $(TOP_HEAD_LIBS) flow/scripts/corners.tcl \
-		flow/scripts/top_report.tcl,)
+		flow/scripts/top_report.tcl flow/scripts/stage_slack.tcl,)
 
 $(TOP_BUILD)/reports/6_final/timing.stamp: $(TOP_BUILD)/6_final.spef
 
@@ -218,7 +221,8 @@ $(TOP_BUILD)/reports/5_2_route/drc.rpt: $(TOP_BUILD)/5_2_route.odb
 
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/drc_repair.stamp
 	rm -f $@.tmp.failed
-	$(call top_route,top_route_drc_repair,$(TOP_BUILD)/5_2_route.odb,5_route,INPUT_DRC=$(TOP_BUILD)/reports/5_2_route/drc.rpt)
+	$(call top_route,route_drc_repair,$(TOP_BUILD)/5_2_route.odb,5_route,INPUT_DRC=$(TOP_BUILD)/reports/5_2_route/drc.rpt \
+		ROUTE_SETUP=top_route_setup.tcl DRC_REPAIR_ROUNDS=$(TOP_DRC_REPAIR_ROUNDS))
 	cat $(TOP_BUILD)/reports/5_route/drc_count.txt
 
 # Repair on extracted wires in two rounds, as in the head (route_final):
@@ -227,7 +231,6 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/drc_repair.stamp
 # nets are routed again and the DRC repair's rounds mend what that route
 # leaves.
 TOP_FINAL_ROUNDS := timing repeaters
-TOP_DRC_REPAIR_ROUNDS := 3
 
 $(TOP_BUILD)/reports/5_route/drc.rpt: $(TOP_BUILD)/5_route.odb
 	test -f $@
@@ -260,7 +263,7 @@ $(TOP_BUILD)/6_final.def: $(TOP_BUILD)/final.stamp
 	@mkdir -p $(TOP_BUILD)/logs
 	$(TOP_ENV) INPUT_DB=$(TOP_BUILD)/6_final.odb IMAGE=$(TOP_BUILD)/6_final.png QT_QPA_PLATFORM=offscreen \
 		OUTPUT_DEF=$@.tmp OUTPUT_NETLIST=$(TOP_BUILD)/6_final.v OUTPUT_SPEF=$(TOP_BUILD)/6_final.spef \
-		$(TOP_OPENROAD) flow/scripts/top_final.tcl > $(TOP_BUILD)/logs/6_final.log 2>&1 \
+		$(TOP_OPENROAD) flow/scripts/final.tcl > $(TOP_BUILD)/logs/6_final.log 2>&1 \
 		|| { tail -30 $(TOP_BUILD)/logs/6_final.log; exit 1; }
 	mv $@.tmp $@
 
