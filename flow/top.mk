@@ -263,8 +263,8 @@ $(TOP_BUILD)/6_final.def: $(TOP_BUILD)/final.stamp
 	@mkdir -p $(TOP_BUILD)/logs
 	$(TOP_ENV) INPUT_DB=$(TOP_BUILD)/6_final.odb IMAGE=$(TOP_BUILD)/6_final.png QT_QPA_PLATFORM=offscreen \
 		OUTPUT_DEF=$@.tmp OUTPUT_NETLIST=$(TOP_BUILD)/6_final.v OUTPUT_SPEF=$(TOP_BUILD)/6_final.spef \
-		$(TOP_OPENROAD) flow/scripts/final.tcl > $(TOP_BUILD)/logs/6_final.log 2>&1 \
-		|| { tail -30 $(TOP_BUILD)/logs/6_final.log; exit 1; }
+		$(TOP_OPENROAD) flow/scripts/final.tcl > $(TOP_BUILD)/logs/6_final_files.log 2>&1 \
+		|| { tail -30 $(TOP_BUILD)/logs/6_final_files.log; exit 1; }
 	mv $@.tmp $@
 
 $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.def

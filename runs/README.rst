@@ -394,7 +394,7 @@ One row a run that decided something. Setup figures are at SS with 5% OCV and th
    * - change order with the lanes' flag buffers and its own source inverter
      - head (ECO)
      - 32b822e
-     - GDS and views (``make final-head-eco views-head-eco``)
+     - GDS and views (``make final-head-eco views-head-eco``); ``signoff run --record``: SIGNOFF PASS, 29 passed
      - +178.2 (extracted)
      - 0
      - +4.9 FF, +16.2 SS (extracted)

@@ -172,3 +172,5 @@ Change order on the two-round final head
      - the trunk's one net reaching the lane inverters and every AND gate of the lanes
 
 The stage now takes the flag from the source register's QN by an inverter of its own beside it, and gives each lane a buffer for the inverted flag next to the lane's inverter, so that the trunk drives 13 cells (commit 97e8a52). That run's sign-off found five nets without parasitics: the new buffers bore their nets' names, and the SPEF's name map held both. The buffers are named ``eco_decay_clear_buffer_N`` since (commit 32b822e). Its run: 169 cells added (149 gates, 8 lane inverters, 5 lane buffers, the trunk, the source inverter, the stage inverter, 2 flag registers on the clock leaf ``clock_far_net_99154``, 2 delay cells), no cell of the base moved or resized, 1,368 fill cells taken out, 153 nets routed again, the route at 1,453, 96, 57, 4, 3, 3 and 0 violations. On extracted wires: setup +178.2 ps at SS, +413.1 ps at TT; hold +16.2 ps at SS, +10.7 ps at TT, +4.9 ps at FF. Scan chain 3 has 1,002 flops. The abstract equals the base's.
+
+Its full run, ``signoff run signoff/lae_head_eco.toml -j 8 --record`` (scripts of commit 32b822e): ``SIGNOFF PASS lae_head_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``. Against the base database, ``frozen`` finds no change of ports, pins, pin order, outline, placement or clock tree beyond the two flag registers; 169 cells added, 0 removed, resized or moved, 377 nets routed again (sign-off's own count). ``equiv`` proves all 133 outputs and 8,002 registers equal to the patched RTL's synthesis, and ``rtl`` the outputs and 8,015 of 8,021 registers equal to the patched RTL. Setup +178.2 ps and hold +16.2 ps at SS, hold +4.9 ps at FF; worst slew 0.304 ns at SS; port skew 46.7 ps at SS; clock-pin slew 52.7 ps at TT; drop 0.634% on VDD; 55.50 mW on the workload; mutants 30 of 30, control 19 of 20.

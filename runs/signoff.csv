@@ -18,6 +18,26 @@ lae_head,setup_slack_ns,0.180379
 lae_head,synth_cells,54595
 lae_head,timed_endpoints,34088
 lae_head,wire_length_um,470009
+lae_head_eco,bench_conv_macs_per_cycle,192
+lae_head_eco,bench_conv_macs_per_cycle_kh10,164
+lae_head_eco,bench_conv_macs_per_cycle_kh11,171
+lae_head_eco,bench_conv_macs_per_cycle_kh14,187
+lae_head_eco,bench_conv_macs_per_cycle_kh15,192
+lae_head_eco,bench_tile_to_round_cycles,125
+lae_head_eco,bench_token_layer_cycles,128
+lae_head_eco,cell_area_um2,8476.02
+lae_head_eco,core_area_um2,30469.3
+lae_head_eco,die_area_um2,31184.4
+lae_head_eco,eco_cells,169
+lae_head_eco,excepted_endpoints,0
+lae_head_eco,exceptions,2
+lae_head_eco,hold_slack_ns,0.004948
+lae_head_eco,period_ns,1.25
+lae_head_eco,power_mw,55.4974
+lae_head_eco,setup_slack_ns,0.178199
+lae_head_eco,synth_cells,55647
+lae_head_eco,timed_endpoints,34096
+lae_head_eco,wire_length_um,472159
 lae_top,bench_conv_macs_per_cycle,192
 lae_top,bench_token_layer_cycles,128
 lae_top,cell_area_um2,9569.29
