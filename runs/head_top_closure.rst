@@ -174,3 +174,24 @@ Change order on the two-round final head
 The stage now takes the flag from the source register's QN by an inverter of its own beside it, and gives each lane a buffer for the inverted flag next to the lane's inverter, so that the trunk drives 13 cells (commit 97e8a52). That run's sign-off found five nets without parasitics: the new buffers bore their nets' names, and the SPEF's name map held both. The buffers are named ``eco_decay_clear_buffer_N`` since (commit 32b822e). Its run: 169 cells added (149 gates, 8 lane inverters, 5 lane buffers, the trunk, the source inverter, the stage inverter, 2 flag registers on the clock leaf ``clock_far_net_99154``, 2 delay cells), no cell of the base moved or resized, 1,368 fill cells taken out, 153 nets routed again, the route at 1,453, 96, 57, 4, 3, 3 and 0 violations. On extracted wires: setup +178.2 ps at SS, +413.1 ps at TT; hold +16.2 ps at SS, +10.7 ps at TT, +4.9 ps at FF. Scan chain 3 has 1,002 flops. The abstract equals the base's.
 
 Its full run, ``signoff run signoff/lae_head_eco.toml -j 8 --record`` (scripts of commit 32b822e): ``SIGNOFF PASS lae_head_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``. Against the base database, ``frozen`` finds no change of ports, pins, pin order, outline, placement or clock tree beyond the two flag registers; 169 cells added, 0 removed, resized or moved, 377 nets routed again (sign-off's own count). ``equiv`` proves all 133 outputs and 8,002 registers equal to the patched RTL's synthesis, and ``rtl`` the outputs and 8,015 of 8,021 registers equal to the patched RTL. Setup +178.2 ps and hold +16.2 ps at SS, hold +4.9 ps at FF; worst slew 0.304 ns at SS; port skew 46.7 ps at SS; clock-pin slew 52.7 ps at TT; drop 0.634% on VDD; 55.50 mW on the workload; mutants 30 of 30, control 19 of 20.
+
+Top on the reworked head
+------------------------
+
+The top at 7 threads on the head's views of its final step's first round, which differ from the signed-off head's views by at most 0.4 ps in their arcs (the abstract is the same). Its placement, tree, global and detailed route were made by one ``make final-top`` started at commit 4347fc0 (the views' area change); its final rounds by ``make final-top HEAD_VIEW_DIR=<those views>`` from a checkout at commit 32b822e, since the top's stamps hold the head's view content and the signed-off head's views would have sent it back to the tree. Sign-off reads the signed-off head's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - placement
+     - setup +20.7 ps at SS (placement estimate); SLVT 3.5% of 47,746 cells
+   * - clock tree
+     - heads' clk pins at 517.2 to 519.6 ps at SS, core registers at 857.7 ps (the heads' port-register latency 341.4 ps, offset 2.0 ps); after repair setup +2.0 ps, hold +8.9 ps
+   * - global route and repair (109 minutes)
+     - no overflow, 1 congestion marker after repair; setup -29.0 ps, hold -32.5 ps on the estimate with both corners loaded, -19.9 ps at FF alone (``u_reduce0`` slot registers)
+   * - detailed route (134 minutes, beside the head's runs)
+     - 19,713, 2,610, 1,651, 19, 0 violations
+   * - first final round, on extracted wires
+     - before: setup -157.05 ps, hold -9.24 ps; 23 buffers and 19 resized cells for 33 slew violations, 221 resized for setup (214 of them Vt swaps), 47 delay cells for 45 hold endpoints; wires of 578 nets on and 613 crossing the 312 changed cells taken up
