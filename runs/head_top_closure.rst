@@ -195,3 +195,30 @@ The top at 7 threads on the head's views of its final step's first round, which 
      - 19,713, 2,610, 1,651, 19, 0 violations
    * - first final round, on extracted wires
      - before: setup -157.05 ps, hold -9.24 ps; 23 buffers and 19 resized cells for 33 slew violations, 221 resized for setup (214 of them Vt swaps), 47 delay cells for 45 hold endpoints; wires of 578 nets on and 613 crossing the 312 changed cells taken up
+
+Flow: repeated routing steps written once
+-----------------------------------------
+
+The head's and top's DRC repair scripts became one (``route_drc_repair.tcl``, with the level's setup named by ``ROUTE_SETUP``), the global-route procedures moved to ``route_global_procs.tcl``, the stage reports' slack section to ``stage_slack.tcl``, the top's fill recipe to one procedure, and the top's final files to the head's ``final.tcl`` (merge commit 7009ac1). Old and new scripts were run on the same databases in a scratch folder at 4 threads, and compared:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script and input
+     - Outputs
+   * - head DRC repair, no round, on the head's detailed route (7 violations)
+     - database and reports identical
+   * - head stage reports on the final database with its SPEF (three corners) and on the global route
+     - all 23 files identical
+   * - top stage reports on the top's clock-tree database (SS and FF)
+     - all 9 files identical
+   * - final files, top clock-tree database and head final database
+     - DEF, netlist and picture identical; SPEF identical but for its date line
+   * - head final step with no repair, on the final database
+     - database, reports and log identical
+   * - top DRC repair, no round, on a clean top route of the trial folder
+     - database, reports and log identical
+   * - top fill, old inline recipe and new procedure, on the top's clock-tree database
+     - fill DEF identical
+
+The routing steps that only source the moved procedures (global route, repair, detailed route, the change order) were not run end to end on the new scripts. ``duplicates`` lists 102 pairs, from 104.
