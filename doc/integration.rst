@@ -245,23 +245,27 @@ Clocks
 
 The three clocks are asynchronous to each other. The constraints take 3% of each period as setup uncertainty, 8 ps for hold and 5% on-chip variation each way.
 
-Inside the top, the tree must reach each head's ``clk`` pin earlier than the spine registers by the head's port-register latency, since both ends of every path between the spine and a head stand next to the pins. That latency is the mean clock arrival, from ``clk``, at the head's registers that take an input pin's data or drive an output pin. Each of the head's timing models carries it in its library comment, and the top's clock tree reads it from the SS model. On the early views from the global-route database of run *Head floorplan rework*, rising edges:
+Inside the top, the tree must reach each head's ``clk`` pin earlier than the spine registers by the head's port-register latency, since both ends of every path between the spine and a head stand next to the pins. That latency is the mean clock arrival, from ``clk``, at the head's registers that take an input pin's data or drive an output pin. Each of the head's timing models carries it in its library comment, and the top's clock tree reads it from the SS model. On the signed-off head's views (run *Head and top closure*, commit c635972), rising edges:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Port-register latency (ps)
+     - Base head (ps)
+     - Change-order head (ps)
    * - SS
-     - 416.9
+     - 341.7
+     - 341.8
    * - TT
-     - 315.8
+     - 257.9
+     - 258.0
    * - FF
-     - 258.4
+     - 209.9
+     - 210.0
 
-The top's tree is balanced to the SS figure. The lead that it reaches against this figure has no run record yet. The last top (run *Top on the head's final views, and its first full sign-off run with the heads' layout*) was balanced to the mean of the former head's shortest and longest tree paths, 429.4 ps at SS, and reached a lead of 412.3 ps on extracted wires. The boundary paths' hold sees the port registers and not that mean, which is why the port-register latency replaced it (*kakinada-lae*, section Known weaknesses, gives the hold miss of the former balance).
+The top's tree is balanced to the SS figure. On the top built on the reworked head (same run record), the tree reached the heads' ``clk`` pins at 517.2 to 519.6 ps at SS and the core registers at a mean of 857.7 ps, 2.0 ps off the head's 341.4 ps on its first final round's views (placement estimate). The lead on extracted wires has no run record yet.
 
-For the chip, the top's port budgets count from the register nearest the mean clock arrival of each clock inside the top (the reference register in the views' SDCs). The chip's registers on those paths must be clocked at about the same arrival. In the same top run the core registers' mean arrival was 905.9 ps at SS and 707.3 ps at TT after ``clk``.
+For the chip, the top's port budgets count from the register nearest the mean clock arrival of each clock inside the top (the reference register in the views' SDCs). The chip's registers on those paths must be clocked at about the same arrival. On the previous head's top (run *Top on the head's final views, and its first full sign-off run with the heads' layout*) the core registers' mean arrival was 905.9 ps at SS and 707.3 ps at TT after ``clk``.
 
 Resets
 ------
@@ -398,7 +402,7 @@ Base and ECO revisions
 
 Both revisions are handed off with the same set of views. They differ in one function: in the ECO revision a start-of-segment token-layer also forces the decayed term to zero in every lane, so the layer restarts from the value-key product, where the base clears only the output accumulator (*kakinada-lae specification*, sections Attention and ECO frame). Software that relies on the flag must know which revision it runs on.
 
-The change is made from the base head's routed database. Its pins, SRAM placement, clock tree and power grid do not move, so the head's abstract stays the base's and the top's floorplan holds. At most 300 cells are added or moved in a head. The new flip-flops join the scan chains that pass by, so those head chains, and the top chains through them, grow by the new flip-flops. The ECO head's timing models, its chain lengths and the top's timing with them will come from the ECO stage's runs, and the views folder ``build/views/eco/`` holds them once that stage has run.
+The change is made from the base head's routed database. Its pins, SRAM placement, clock tree and power grid do not move, so the head's abstract stays the base's and the top's floorplan holds. At most 300 cells are added or moved in a head. The new flip-flops join the scan chains that pass by, so those head chains, and the top chains through them, grow by the new flip-flops. In the signed-off change-order head (run *Head and top closure*, commit 32b822e) the stage added 169 cells and moved none, and the two flag registers joined chain 3, which has 1,002 flip-flops; the other seven chains keep 1,000. Its abstract equals the base's, and its timing models differ from the base's by the new paths only (port-register latency within 0.1 ps, table above). The top's timing with the changed heads comes from ``make final-top-eco``, which waits for the base top, and ``build/views/eco/`` holds the views once ``make views`` has run.
 
 What the figures rest on
 ------------------------
