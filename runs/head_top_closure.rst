@@ -222,3 +222,32 @@ The head's and top's DRC repair scripts became one (``route_drc_repair.tcl``, wi
      - fill DEF identical
 
 The routing steps that only source the moved procedures (global route, repair, detailed route, the change order) were not run end to end on the new scripts. ``duplicates`` lists 102 pairs, from 104.
+
+The routed top before its final rounds was judged by ``signoff run signoff/lae_top.toml -D stage=5_route --only clocks,slack,electrical,ir -j 8`` (not recorded; the signed-off head's views), while the first round ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on the reworked head's top (5_route)
+     - Previous head's top (6_final)
+   * - IR drop
+     - 0.302% on VDD, 0.320% on VSS (limit 1%)
+     - 1.58% and 1.68%
+   * - setup at SS
+     - -157.05 ps, 114 endpoints (pass-through at the default rule)
+     - -15.7 ps, 10 endpoints
+   * - hold at FF
+     - -9.2 ps, 21 endpoints (``u_reduce3`` scan paths)
+     - -15.0 ps, 141 endpoints
+   * - slew at SS
+     - 77 pins, worst ``u_head3/cmd_flags[3]`` 1.06 ns
+     - 20 pins, worst 0.370 ns
+   * - port skew at SS
+     - 94.3 ps, 257 of 553 port registers over 62.5 ps
+     - 80.6 ps (``u_ingress/ready``)
+   * - clock-pin slew at TT
+     - 69.8 ps on 4 pins (``u_requant``)
+     - 65.6 ps on 8 pins
+
+The grid with an M6 pair on each head row's centre line holds the drop to a third of the limit. Setup, hold and slew are what the final rounds repair. The port skew is the tree's: on the extracted wires the ``clk`` sinks of ``u_ingress`` span 759.8 to 876.1 ps at SS (mean 802.4), those of the reduction nodes 747.5 to 836.8 ps and ``u_egress`` 776.1 to 808.8 ps, while on the tree's placement estimate no port register stood more than 40 ps from the mean. It needs a change at the tree (its leaf clusters in ``u_ingress``) or a clock repair on the routed top, neither of which was made.
