@@ -194,7 +194,7 @@ The top at 7 threads on the head's views of its final step's first round, which 
    * - detailed route (134 minutes, beside the head's runs)
      - 19,713, 2,610, 1,651, 19, 0 violations
    * - first final round, on extracted wires
-     - before: setup -157.05 ps, hold -9.24 ps; 23 buffers and 19 resized cells for 33 slew violations, 221 resized for setup (214 of them Vt swaps), 47 delay cells for 45 hold endpoints; wires of 578 nets on and 613 crossing the 312 changed cells taken up
+     - before: setup -157.05 ps, hold -9.24 ps; 23 buffers and 19 resized cells for 33 slew violations, 221 resized for setup (214 of them Vt swaps), 47 delay cells for 45 hold endpoints; wires of 578 nets on and 613 crossing the 312 changed cells taken up; the route stood at 7,807 violations after its first iteration (40 minutes) and at 6,280 at 30% of its second, when it was stopped for the end of the session. No top GDS on the reworked head was written.
 
 Flow: repeated routing steps written once
 -----------------------------------------
