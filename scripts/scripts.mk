@@ -16,7 +16,8 @@ TOP_SCAN_ORDER := $(TOP_BUILD)/scan_chains.txt
 
 FLAT_MODES := func shift
 
-.PHONY: scan-shift-head scan-shift-top four-state flat-timing slvt-share signoff
+.PHONY: scan-shift-head scan-shift-top scan-shift-head-eco scan-shift-top-eco four-state flat-timing \
+	flat-timing-eco slvt-share signoff
 
 # SCAN SHIFT
 scan-shift-head:
@@ -29,49 +30,86 @@ scan-shift-top:
 		-chains $(TOP_SCAN_ORDER) -block $(HEAD_SCAN_ORDER) 8 \
 		-out $(BUILD)/scan_shift/lae_top -threads $(SCRIPT_THREADS)
 
+# The changed revision: the head's netlist as its full run wrote it, with the
+# chain order that the change stage wrote (the two new flops in it), and the
+# top's own netlist with eight copies of it.
+ECO_HEAD_FINAL_NETLIST := $(SIGNOFF_FULL)/lae_head_eco/layout/final.v
+ECO_TOP_FINAL_NETLIST := $(SIGNOFF_FULL)/lae_top_eco/layout/final.v
+ECO_HEAD_SCAN_ORDER := $(BUILD)/lae_head_eco/scan_chains.txt
+
+scan-shift-head-eco:
+	tclsh scripts/scan_shift.tcl -level lae_head -netlist $(ECO_HEAD_FINAL_NETLIST) \
+		-chains $(ECO_HEAD_SCAN_ORDER) -out $(BUILD)/scan_shift/lae_head_eco -threads $(SCRIPT_THREADS)
+
+scan-shift-top-eco:
+	tclsh scripts/scan_shift.tcl -level lae_top -netlist $(ECO_TOP_FINAL_NETLIST) -netlist $(ECO_HEAD_FINAL_NETLIST) \
+		-chains $(TOP_SCAN_ORDER) -block $(ECO_HEAD_SCAN_ORDER) 8 \
+		-out $(BUILD)/scan_shift/lae_top_eco -threads $(SCRIPT_THREADS)
+
 # FOUR-STATE RESET
 four-state:
 	tclsh scripts/four_state.tcl -out $(BUILD)/four_state $(TOP_RTL) $(sort $(wildcard tb/models/*.v))
 
 # FLAT TIMING
-# One session a mode, since an SDC cannot be taken back.
+# One session a mode, since an SDC cannot be taken back. The runs that it
+# reads are the base revision's unless FLAT_REVISION names the changed one.
+FLAT_REVISION ?= base
+flat_suffix.base :=
+flat_suffix.eco := _eco
+FLAT_SUFFIX = $(flat_suffix.$(FLAT_REVISION))
+
 flat-timing:
 	@status=0; for mode in $(FLAT_MODES); do \
-		FLAT_MODE=$$mode FLAT_HEAD_DIR=$(SIGNOFF_FULL)/lae_head FLAT_TOP_DIR=$(SIGNOFF_FULL)/lae_top \
-		FLAT_REPORT_DIR=$(BUILD)/flat_timing/$$mode \
+		FLAT_MODE=$$mode FLAT_HEAD_DIR=$(SIGNOFF_FULL)/lae_head$(FLAT_SUFFIX) \
+		FLAT_TOP_DIR=$(SIGNOFF_FULL)/lae_top$(FLAT_SUFFIX) \
+		FLAT_REPORT_DIR=$(BUILD)/flat_timing$(FLAT_SUFFIX)/$$mode \
 			sta -no_init -no_splash -threads $(SCRIPT_THREADS) -exit scripts/flat_timing.tcl \
-			> $(BUILD)/flat_timing.$$mode.log 2>&1 || status=1; \
-		grep -E '^(flat_timing|setup|hold|FLAT TIMING)' $(BUILD)/flat_timing.$$mode.log \
-			|| tail -20 $(BUILD)/flat_timing.$$mode.log; \
+			> $(BUILD)/flat_timing$(FLAT_SUFFIX).$$mode.log 2>&1 || status=1; \
+		grep -E '^(flat_timing|setup|hold|FLAT TIMING)' $(BUILD)/flat_timing$(FLAT_SUFFIX).$$mode.log \
+			|| tail -20 $(BUILD)/flat_timing$(FLAT_SUFFIX).$$mode.log; \
 	done; exit $$status
 
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing FLAT_REVISION=eco
+
 # SIGN-OFF
-# Every level whole, the head first since the top's run reads the head's,
-# then the project's own checks on the same layouts. All of them run, and the
-# target fails if any failed. The top is made by a make of its own, since
-# make picks the head's views when it reads the makefiles.
+# Both revisions, every level whole, the head first since the top's run reads
+# the head's, then the project's own checks on the same layouts. All of them
+# run, and the target fails if any failed. The top is made by a make of its
+# own, since make picks the head's views when it reads the makefiles; the
+# changed revision is made from the base's routed databases (flow/eco.mk),
+# and its hand-off views last (flow/views.mk).
+SIGNOFF_RUNS := lae_head lae_top lae_head_eco lae_top_eco
+
 signoff:
 	$(MAKE) --no-print-directory final-head views-head
 	$(MAKE) --no-print-directory final-top
+	$(MAKE) --no-print-directory final-head-eco views-head-eco eco-designs
+	$(MAKE) --no-print-directory final-top-eco
 	@status=0; \
-	for level in lae_head lae_top; do \
+	for level in $(SIGNOFF_RUNS); do \
 		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_FULL)/$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift-head SCAN_HEAD_NETLIST=$(HEAD_FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory scan-shift-top || status=1; \
+	$(MAKE) --no-print-directory scan-shift-head-eco || status=1; \
+	$(MAKE) --no-print-directory scan-shift-top-eco || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory rtl-freeze || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory flat-timing-eco || status=1; \
 	$(MAKE) --no-print-directory slvt-share || status=1; \
 	$(MAKE) --no-print-directory check-targets HEAD_EARLY_DB=$(HEAD_BUILD)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
 # SLVT SHARE
 # Of the standard cells in each level's final netlist, against the plan's
-# ceiling that the script holds.
+# ceiling that the script holds. The changed revision's top keeps the base
+# top's netlist, so only its head is counted again.
 slvt-share:
 	@mkdir -p $(BUILD)/slvt_share
-	@status=0; for level in lae_head lae_top; do \
+	@status=0; for level in lae_head lae_top lae_head_eco; do \
 		tclsh scripts/slvt_share.tcl $(BUILD)/$$level/6_final.v > $(BUILD)/slvt_share/$$level.txt || status=1; \
 		cat $(BUILD)/slvt_share/$$level.txt; \
 	done; exit $$status
