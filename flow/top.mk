@@ -65,7 +65,7 @@ cts-top: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/reports/4_cts/timing.txt
 route-top: $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/reports/5_1_grt/timing.txt
 final-top: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/reports/6_final/timing.txt
 
-.SECONDARY: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_3_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef
+.SECONDARY: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_3_clock.odb $(TOP_BUILD)/5_3_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef
 
 $(HEAD_PLACEHOLDER): flow/scripts/top_placeholder_head.tcl
 	@mkdir -p $(@D)
@@ -164,14 +164,18 @@ $(TOP_BUILD)/drc_repair.stamp: flow-stamps $(TOP_BUILD)/5_2_route.odb $(TOP_BUIL
 		flow/scripts/route_detail_procs.tcl flow/scripts/route_drc_procs.tcl flow/scripts/route_drc_repair.tcl,$(TOP_DRC_REPAIR_ROUNDS))
 
 TOP_FINAL_SCRIPTS = $(TOP_ROUTE_SETUP) flow/scripts/route_detail_procs.tcl flow/scripts/route_drc_procs.tcl \
-	flow/scripts/extract.tcl flow/scripts/route_final.tcl
-$(TOP_BUILD)/final_route.stamp: flow-stamps $(TOP_BUILD)/5_route.odb $(TOP_HEAD_LIBS)
+	flow/scripts/extract.tcl flow/scripts/route_final.tcl flow/scripts/top_clock_balance.tcl
+$(TOP_BUILD)/clock_balance.stamp: flow-stamps $(TOP_BUILD)/5_route.odb $(TOP_HEAD_LIBS)
 	$(call content_stamp,$(TOP_BUILD)/5_route.odb $(TOP_BUILD)/reports/5_route/drc.rpt $(TOP_FINAL_SCRIPTS),\
 		$(word 1,$(TOP_FINAL_ROUNDS)) $(TOP_DRC_REPAIR_ROUNDS))
 
+$(TOP_BUILD)/final_route.stamp: flow-stamps $(TOP_BUILD)/5_3_clock.odb $(TOP_HEAD_LIBS)
+	$(call content_stamp,$(TOP_BUILD)/5_3_clock.odb $(TOP_BUILD)/reports/5_3_clock/drc.rpt $(TOP_FINAL_SCRIPTS),\
+		$(word 2,$(TOP_FINAL_ROUNDS)) $(TOP_DRC_REPAIR_ROUNDS))
+
 $(TOP_BUILD)/final_eco.stamp: flow-stamps $(TOP_BUILD)/5_3_final.odb $(TOP_HEAD_LIBS)
 	$(call content_stamp,$(TOP_BUILD)/5_3_final.odb $(TOP_BUILD)/reports/5_3_final/drc.rpt $(TOP_FINAL_SCRIPTS) \
-		flow/scripts/net_names.tcl,$(word 2,$(TOP_FINAL_ROUNDS)) $(TOP_DRC_REPAIR_ROUNDS))
+		flow/scripts/net_names.tcl,$(word 3,$(TOP_FINAL_ROUNDS)) $(TOP_DRC_REPAIR_ROUNDS))
 
 $(TOP_BUILD)/final.stamp: flow-stamps $(TOP_BUILD)/6_final.odb
 	$(call content_stamp,$(TOP_BUILD)/6_final.odb flow/scripts/final.tcl,)
@@ -225,14 +229,18 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/drc_repair.stamp
 		ROUTE_SETUP=top_route_setup.tcl DRC_REPAIR_ROUNDS=$(TOP_DRC_REPAIR_ROUNDS))
 	cat $(TOP_BUILD)/reports/5_route/drc_count.txt
 
-# Repair on extracted wires in two rounds, as in the head (route_final):
-# timing repair, then long-wire repeaters on the last slew misses. Each
-# round's wires are extracted in a session of their own; the changed cells'
-# nets are routed again and the DRC repair's rounds mend what that route
-# leaves.
-TOP_FINAL_ROUNDS := timing repeaters
+# Repair on extracted wires in three rounds (route_final): the register
+# tree's root delayed against the heads' branch (top_clock_balance.tcl),
+# then, as in the head, timing repair and long-wire repeaters on the last
+# slew misses. Each round's wires are extracted in a session of their own;
+# the changed cells' nets are routed again and the DRC repair's rounds mend
+# what that route leaves.
+TOP_FINAL_ROUNDS := balance timing repeaters
 
 $(TOP_BUILD)/reports/5_route/drc.rpt: $(TOP_BUILD)/5_route.odb
+	test -f $@
+
+$(TOP_BUILD)/reports/5_3_clock/drc.rpt: $(TOP_BUILD)/5_3_clock.odb
 	test -f $@
 
 $(TOP_BUILD)/reports/5_3_final/drc.rpt: $(TOP_BUILD)/5_3_final.odb
@@ -251,11 +259,14 @@ define top_final_round
 	cat $(TOP_BUILD)/reports/$(2)/drc_count.txt
 endef
 
+$(TOP_BUILD)/5_3_clock.odb: $(TOP_BUILD)/clock_balance.stamp
+	$(call top_final_round,5_route,5_3_clock,$(word 1,$(TOP_FINAL_ROUNDS)))
+
 $(TOP_BUILD)/5_3_final.odb: $(TOP_BUILD)/final_route.stamp
-	$(call top_final_round,5_route,5_3_final,$(word 1,$(TOP_FINAL_ROUNDS)))
+	$(call top_final_round,5_3_clock,5_3_final,$(word 2,$(TOP_FINAL_ROUNDS)))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/final_eco.stamp
-	$(call top_final_round,5_3_final,6_final,$(word 2,$(TOP_FINAL_ROUNDS)))
+	$(call top_final_round,5_3_final,6_final,$(word 3,$(TOP_FINAL_ROUNDS)))
 	$(call net_names,$@)
 
 # FINAL FILES

@@ -29,6 +29,9 @@ proc refill {} {
 # extract_parasitics met 440,014 violations on the clean routed top, and
 # extract_parasitics annotates one corner only.
 # FINAL_REPAIR names the round:
+#   balance    the top's register tree delayed at its root against the
+#              heads' branch, as measured on the extracted wires
+#              (top_clock_balance.tcl);
 #   timing     slew, setup and hold repair on the extracted wires;
 #   repeaters  a repeater halfway along each two-pin net whose load pin is
 #              within 5% of the slew limit, and the wires of the nets in the
@@ -139,6 +142,10 @@ proc long_wire_repeaters {pins} {
 }
 
 switch $::env(FINAL_REPAIR) {
+  balance {
+    source $::env(FLOW_SCRIPTS)/top_clock_balance.tcl
+    balance_head_clock $report_dir
+  }
   timing {
     # Small margins only, since each changed cell takes up its nets and those
     # crossing it: on the routed head 360 pins stand above 80% of the slew
@@ -170,7 +177,7 @@ switch $::env(FINAL_REPAIR) {
     puts "repair: none (FINAL_REPAIR = none)"
   }
   default {
-    error "FINAL_REPAIR is $::env(FINAL_REPAIR), not timing, repeaters or none"
+    error "FINAL_REPAIR is $::env(FINAL_REPAIR), not balance, timing, repeaters or none"
   }
 }
 set changed [expr {[cell_places] ne $before}]

@@ -1,0 +1,142 @@
+# CLOCK BALANCE ON EXTRACTED WIRES (the top's first final round)
+# The tree balances the heads' clk pins against the core registers on its
+# placement estimate, with every clock wire on M5 (top_cts.tcl). On the
+# routed top, read on the sign-off's parasitics at the slow corner, the core
+# registers' mean arrival came 64 ps earlier than that estimate (798.6
+# against 862.9 ps; an estimate on M6 gives 801.7), while the heads' branch
+# kept to it within 3 to 23 ps (its pins at 523.9 to 545.4 against 520.6 to
+# 522.9 ps). The global route's estimate did not show it either (core 820.4,
+# heads' pins 451.0 to 452.7 ps). The heads' port registers then stood 67 to
+# 88 ps after the core registers at the slow corner and 77 to 95 ps at the
+# fast one, and hold into the heads missed by 37.7 ps at the fast corner in
+# 428 endpoints (run record *Head and top closure*).
+#
+# The remedy is the one that the tree's own balance applies: delay stages
+# (BUFx4) at the register tree's root, so that every core register moves
+# by the same amount and no path inside the core changes. How much is read
+# here, on the extracted wires, before any cell changes: the root's cell
+# delay is scaled by timing derates so that it grows by a trial amount at
+# the fast corner, and the trial that gives the best worst hold slack
+# across the heads' boundary (into the heads' pins, and from their clk) at
+# either corner is kept (setup across the boundary is reported beside it).
+# Stages are then inserted one at a time until their
+# delay at the fast corner is within half a stage of that amount. The
+# stages' own nets are not yet extracted, so their delay is read with pin
+# loads only; the next round extracts everything again.
+
+proc boundary_worst {args} {
+  set paths [find_timing_paths {*}$args -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    error "clock balance: no path found for $args"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc boundary_hold {} {
+  set into [boundary_worst -path_delay min -to [get_pins u_head*/*]]
+  set out [boundary_worst -path_delay min -from [get_pins u_head*/clk]]
+  return [list $into $out]
+}
+
+# The register tree's root cells: the loads of the clock port buffer's net
+# other than the heads' branch.
+proc register_root_cells {} {
+  global block
+  set port_net [[$block findBTerm clk] getNet]
+  set roots {}
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set buffer_net [[[$iterm getInst] findITerm Y] getNet]
+    foreach load [$buffer_net getITerms] {
+      if {[$load isInputSignal] && ![string match head_clock* [[$load getInst] getName]]} {
+        lappend roots [$load getInst]
+      }
+    }
+  }
+  if {![llength $roots]} {
+    error "clock balance: no register tree root found on the clk port buffer's net"
+  }
+  return $roots
+}
+
+proc pin_arrival_min {pin} {
+  return [get_property [get_pins $pin] arrival_min_rise]
+}
+
+proc balance_head_clock {report_dir} {
+  global block
+  set roots [register_root_cells]
+  set report [open $report_dir/clock_balance.txt w]
+  # The fast corner's early delay of each root cell, and the SDC's derates
+  # that stand on it.
+  set early 0.95
+  set late 1.05
+  set delays {}
+  foreach root $roots {
+    set name [$root getName]
+    set delay [expr {([pin_arrival_min $name/Y] - [pin_arrival_min $name/A]) / $early}]
+    if {$delay <= 0} {
+      error "clock balance: root $name has no delay at the fast corner"
+    }
+    lappend delays $delay
+  }
+  puts $report "register tree roots: [lmap root $roots {$root getName}]"
+  set best_trial 0
+  set best_slack -1e9
+  for {set trial 0} {$trial <= 120} {incr trial 5} {
+    foreach root $roots delay $delays {
+      set scale [expr {1.0 + $trial / $delay}]
+      set_timing_derate -early -cell_delay -clock [expr {$early * $scale}] [get_cells [$root getName]]
+      set_timing_derate -late -cell_delay -clock [expr {$late * $scale}] [get_cells [$root getName]]
+    }
+    lassign [boundary_hold] into out
+    set worst [expr {min($into, $out)}]
+    set setup_into [boundary_worst -path_delay max -to [get_pins u_head*/*]]
+    set setup_out [boundary_worst -path_delay max -from [get_pins u_head*/clk]]
+    puts $report [format "trial %3d ps at the fast corner: hold into the heads %6.1f ps, out of them %6.1f ps; setup into %6.1f ps, out of them %6.1f ps" \
+      $trial $into $out $setup_into $setup_out]
+    if {$worst > $best_slack + 0.5} {
+      set best_slack $worst
+      set best_trial $trial
+    }
+  }
+  foreach root $roots {
+    set_timing_derate -early -cell_delay -clock $early [get_cells [$root getName]]
+    set_timing_derate -late -cell_delay -clock $late [get_cells [$root getName]]
+  }
+  puts $report [format "chosen: %d ps at the fast corner, worst boundary hold %.1f ps" $best_trial $best_slack]
+
+  # STAGES
+  # Inserted at the roots' inputs, beside the first root. With several
+  # roots, one chain drives them all.
+  set loads [lmap root $roots {$root findITerm A}]
+  set first_root [lindex $roots 0]
+  set location [lmap v [lrange [$first_root getLocation] 0 1] {expr {$v / double([$block getDbUnitsPerMicron])}}]
+  set chain 0.0
+  set stage_delay 0.0
+  set stages 0
+  while {$best_trial - $chain > 0.5 * $stage_delay && $stages < 12} {
+    incr stages
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+      -location $location -buffer_name clock_balance_$stages -net_name clock_balance_net_$stages
+    set stage [[[[lindex $loads 0] getNet] getFirstOutput] getInst]
+    [[$stage findITerm Y] getNet] setSigType CLOCK
+    set loads [list [$stage findITerm A]]
+    set before $chain
+    set chain [expr {[pin_arrival_min [$first_root getName]/A] - [pin_arrival_min [$stage getName]/A]}]
+    set stage_delay [expr {$chain - $before}]
+    puts $report [format "stage %d: %s, chain %.1f ps at the fast corner" $stages [$stage getName] $chain]
+    if {$stage_delay <= 0} {
+      error "clock balance: stage [$stage getName] adds no delay"
+    }
+  }
+  puts $report "stages: $stages"
+  close $report
+  foreach line [split [string trim [read [set source [open $report_dir/clock_balance.txt]]]] "\n"] {
+    puts "clock balance: $line"
+  }
+  close $source
+  return $stages
+}
