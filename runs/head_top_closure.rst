@@ -331,3 +331,37 @@ The detailed route was judged by ``signoff run signoff/lae_top.toml -D stage=5_r
 The clocks check passes, so its pending row is gone. The new hold misses are at the heads' inputs. A probe on the detailed route, reading the sign-off's SPEF one corner at a time with the flow's libraries (``flow/scripts/corners.tcl``; not recorded), found the cause. The core clock's register mean fell from 856.5 ps on the tree's estimate to 798.6 ps at SS on extracted wires, while the heads' clk pins rose from 517.2 to 519.6 ps to 523.9 to 545.4 ps. With the heads' port-register latency from their views (341.7 ps at SS, 209.9 ps at FF), the heads' port registers now stand 67 to 88 ps after the core registers' mean at SS, and 77 to 95 ps after it at FF (pins at 374.3 to 392.6 ps, mean 507.7 ps). The tree is balanced on its estimate of the clock wires (M5) and the resistance-aware route moved the core tree's wires, while the heads' branch along the spine did not speed up with them. At FF, ``u_ingress/g_column[1].flags[0]`` is clocked at 444.8 ps and ``u_head5/clk`` at 389.5 ps, and the data takes 48 ps. The first final round's hold repair puts delay cells on these paths (519 in its first round). The balance itself wants the heads' branch set against extracted wires, which was not done.
 
 The first final round on the rebuilt top (started 11:12 from 5_route) read setup -17.00 ps and hold -37.70 ps before repair on its own extraction. It added 7 buffers and resized 6 cells for slew, resized 13 for setup (9 of them Vt swaps) and added 519 hold delay cells. It took up the wires of 577 nets on and 581 crossing the 545 changed cells. Its route stood at 3,991 violations after the first iteration (about 45 minutes) and 2,112 after the second, and was in its third when the session landed. The round was left running.
+
+Top: the register tree's root set against the heads' branch on extracted wires
+-------------------------------------------------------------------------------
+
+Runs of 27 December, second session. The first final round above was stopped when the machine stopped, in its route's third iteration, and was not resumed: its 519 hold delay cells answered a clock balance, not a few paths. Probes on the rebuilt top's detailed route (``5_route``, its own extraction, the slow or fast corner alone, the flow's libraries; scratch scripts, not committed) read the balance from three sides.
+
+Clock arrivals at the slow corner, the core registers' mean (7,081 registers of ``clk``) and the heads' clk pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics
+     - Core registers' mean
+     - Heads' clk pins
+   * - Extracted (SPEF)
+     - 798.6 ps
+     - 523.9 to 545.4 ps
+   * - Placement estimate, clock wires on M5 (the tree's)
+     - 862.9 ps
+     - 520.6 to 522.9 ps
+   * - Placement estimate on M4 / M6 / M7
+     - 897.4 / 801.7 / 768.2 ps
+     - 557.6 to 560.2 / 442.8 to 444.4 / 412.8 to 414.3 ps
+   * - Global route estimate (tree database routed again, resistance-aware)
+     - 820.4 ps
+     - 451.0 to 452.7 ps
+
+The heads' branch keeps to the tree's estimate: along it, the extracted arrivals are within 4 ps of the estimate up to the branch's root (313.4 against 316.1 ps at its output) and the east pair, and 15 to 23 ps later on the west pair's two nets, which gives the spread from 524 to 545 ps between the heads. The core registers arrive 64 ps earlier than the tree's estimate, about where an estimate on M6 puts them. Neither estimate that the flow reads shows the balance as the extracted wires have it, and the global route's puts the heads' branch about 80 ps early, so its hold repair saw nothing at the heads' inputs.
+
+A delay at the register tree's root moves every core register by the same amount. Emulated on the extracted wires by scaling the root cell's delay (``wire6388``, 19.5 ps at FF) with timing derates, hold across the heads' boundary at FF, into the heads and out of them: -37.7 and +82.6 ps as routed, +2.3 and +42.6 ps at 40 ps, +22.3 and +22.6 ps at 60 ps, +42.3 and +2.6 ps at 80 ps. At SS, setup across the boundary stayed at 123.4 ps from 0 to 90 ps and the worst setup at -17.0 ps (``u_requant``, inside the core), and hold out of the heads fell to -11.0 ps at 120 ps.
+
+The top's final step now begins with a round of its own, ``balance`` (``flow/scripts/top_clock_balance.tcl``; commit e5507de): on the extracted wires, before any change, it scales the root's delay in 5 ps steps up to 120 ps at FF, keeps the step with the best worst boundary hold at either corner, and inserts BUFx4 stages at the root's input one at a time until their delay at FF is within half a stage of it. The new cells are legalized with every other cell locked, the wires of the root's input net and of the nets crossing the new cells are taken up, and the route and its DRC repair rounds run as in the other rounds. The rounds ``timing`` and ``repeaters`` follow, each on a new extraction.
+
+On the rebuilt top (``make final-top`` at 7 threads, head views taken as they stand with ``make -o``): the search chose 55 ps (hold +14.6 ps into the heads and +15.8 ps out of them, both corners), and four stages gave 14.9, 28.1, 41.3 and 54.5 ps at FF. The wires of one net were taken up and of 8 crossing the 4 new cells. The fill was placed again (186,600 cells). The route's first iteration met 2,127 violations, nearly all metal spacing on M1 (1,256) and M2 (725), 502 of them on gated clock trunks of the reduction tree (``clknet_0_u_reduce*``), far from the change; the second left 1,984. In the third, DRT-1231 stopped it on ``u_reduce0/west_data[106]$_DFF_P_/SE``, the same pin as in the stopped round above, and the route began again after the wires of the 5 nets crossing that cell were taken up.
