@@ -335,7 +335,7 @@ The first final round on the rebuilt top (started 11:12 from 5_route) read setup
 Top: the register tree's root set against the heads' branch on extracted wires
 -------------------------------------------------------------------------------
 
-Runs of 27 December, second session. The first final round above was stopped when the machine stopped, in its route's third iteration, and was not resumed: its 519 hold delay cells answered a clock balance, not a few paths. Probes on the rebuilt top's detailed route (``5_route``, its own extraction, the slow or fast corner alone, the flow's libraries; scratch scripts, not committed) read the balance from three sides.
+Runs of 27 December, second session. The first final round above ended when the machine stopped. Started again from the same database, it repeated its repair (519 hold delay cells), and its route stood at 3,589 violations after the first iteration; it was stopped in the second, since those delay cells answered a clock balance, not a few paths. Probes on the rebuilt top's detailed route (``5_route``, its own extraction, the slow or fast corner alone, the flow's libraries; scratch scripts, not committed) read the balance from three sides.
 
 Clock arrivals at the slow corner, the core registers' mean (7,081 registers of ``clk``) and the heads' clk pins:
 
