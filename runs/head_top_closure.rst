@@ -365,3 +365,10 @@ A delay at the register tree's root moves every core register by the same amount
 The top's final step now begins with a round of its own, ``balance`` (``flow/scripts/top_clock_balance.tcl``; commit e5507de): on the extracted wires, before any change, it scales the root's delay in 5 ps steps up to 120 ps at FF, keeps the step with the best worst boundary hold at either corner, and inserts BUFx4 stages at the root's input one at a time until their delay at FF is within half a stage of it. The new cells are legalized with every other cell locked, the wires of the root's input net and of the nets crossing the new cells are taken up, and the route and its DRC repair rounds run as in the other rounds. The rounds ``timing`` and ``repeaters`` follow, each on a new extraction.
 
 On the rebuilt top (``make final-top`` at 7 threads, head views taken as they stand with ``make -o``): the search chose 55 ps (hold +14.6 ps into the heads and +15.8 ps out of them, both corners), and four stages gave 14.9, 28.1, 41.3 and 54.5 ps at FF. The wires of one net were taken up and of 8 crossing the 4 new cells. The fill was placed again (186,600 cells). The route's first iteration met 2,127 violations, nearly all metal spacing on M1 (1,256) and M2 (725), 502 of them on gated clock trunks of the reduction tree (``clknet_0_u_reduce*``), far from the change; the second left 1,984. In the third, DRT-1231 stopped it on ``u_reduce0/west_data[106]$_DFF_P_/SE``, the same pin as in the stopped round above, and the route began again after the wires of the 5 nets crossing that cell were taken up.
+
+Release checkout: the head from a clean build folder
+----------------------------------------------------
+
+``make signoff`` in a fresh clone at commit 5f952a0, its build folder empty, started at 12:58 at the makefile's thread counts (8 for the head), beside the top's runs. The head's part (``make final-head views-head``) wrote its timing views at 15:45. Every output was compared with the signed-off head's by SHA-256: ``2_floorplan.odb``, ``3_place.odb``, ``4_cts.odb``, ``5_1_grt.odb``, ``5_route.odb`` (7 violations, as before), ``5_3_final.odb``, ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``lae_head.lef`` and the three Liberty views are identical. The synthesized netlist differs only in the source paths that Yosys writes into its attributes. The third placement, first made in a scratch folder at 6 threads, is therefore what the makefile builds at 8.
+
+The clone was then brought to commit e5507de (the top's balance round) while the head's part ran. The top's part read the changed ``route_final.tcl`` into the head's final-step stamp and made the head's final step again; its first round's database came out identical once more.
