@@ -263,7 +263,7 @@ Inside the top, the tree must reach each head's ``clk`` pin earlier than the spi
      - 209.9
      - 210.0
 
-The top's tree is balanced to the SS figure. On the top rebuilt from placement on the signed-off head (run record *Head and top closure*, commit 3d3cd76), the tree reached the heads' ``clk`` pins at 517.2 to 519.6 ps at SS and the core registers at a mean of 856.5 ps, 3.6 ps off the head's 341.7 ps (placement estimate). On that top's detailed route, read with the sign-off's SPEF one corner at a time, the core registers' mean was 798.6 ps at SS and 507.7 ps at FF, and the heads' pins 523.9 to 545.4 ps and 374.3 to 392.6 ps. The heads' port registers then stand 67 to 88 ps (SS) and 77 to 95 ps (FF) after the core registers, which costs hold at the heads' inputs (-37.7 ps at FF before the final rounds). A tree for this top should set the heads' branch against extracted wires.
+The top's tree is balanced to the SS figure. On the top rebuilt from placement on the signed-off head (run record *Head and top closure*, commit 3d3cd76), the tree reached the heads' ``clk`` pins at 517.2 to 519.6 ps at SS and the core registers at a mean of 856.5 ps, 3.6 ps off the head's 341.7 ps (placement estimate). On that top's detailed route, read with the sign-off's SPEF one corner at a time, the core registers' mean was 798.6 ps at SS and 507.7 ps at FF, and the heads' pins 523.9 to 545.4 ps and 374.3 to 392.6 ps. The heads' port registers then stand 67 to 88 ps (SS) and 77 to 95 ps (FF) after the core registers, which costs hold at the heads' inputs (-37.7 ps at FF before the final rounds). The top's final step therefore begins with a round that sets the register tree's root against the heads' branch on the extracted wires: on that top it chose 55 ps at FF, the best worst hold across the boundary (+14.6 ps into the heads, +15.8 ps out of them, both corners, before repair), and inserted four BUFx4 stages (54.5 ps at FF). An integrator who builds a different top should read the heads' ``clk`` arrivals and the core registers' mean on extracted wires, not on the tree's estimate.
 
 For the chip, the top's port budgets count from the register nearest the mean clock arrival of each clock inside the top (the reference register in the views' SDCs). The chip's registers on those paths must be clocked at about the same arrival. On the previous head's top (run *Top on the head's final views, and its first full sign-off run with the heads' layout*) the core registers' mean arrival was 905.9 ps at SS and 707.3 ps at TT after ``clk``.
 
