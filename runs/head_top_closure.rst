@@ -364,7 +364,7 @@ A delay at the register tree's root moves every core register by the same amount
 
 The top's final step now begins with a round of its own, ``balance`` (``flow/scripts/top_clock_balance.tcl``; commit e5507de): on the extracted wires, before any change, it scales the root's delay in 5 ps steps up to 120 ps at FF, keeps the step with the best worst boundary hold at either corner, and inserts BUFx4 stages at the root's input one at a time until their delay at FF is within half a stage of it. The new cells are legalized with every other cell locked, the wires of the root's input net and of the nets crossing the new cells are taken up, and the route and its DRC repair rounds run as in the other rounds. The rounds ``timing`` and ``repeaters`` follow, each on a new extraction.
 
-On the rebuilt top (``make final-top`` at 7 threads, head views taken as they stand with ``make -o``): the search chose 55 ps (hold +14.6 ps into the heads and +15.8 ps out of them, both corners), and four stages gave 14.9, 28.1, 41.3 and 54.5 ps at FF. The wires of one net were taken up and of 8 crossing the 4 new cells. The fill was placed again (186,600 cells). The route's first iteration met 2,127 violations, nearly all metal spacing on M1 (1,256) and M2 (725), 502 of them on gated clock trunks of the reduction tree (``clknet_0_u_reduce*``), far from the change; the second left 1,984. In the third, DRT-1231 stopped it on ``u_reduce0/west_data[106]$_DFF_P_/SE``, the same pin as in the stopped round above, and the route began again after the wires of the 5 nets crossing that cell were taken up.
+On the rebuilt top (``make final-top`` at 7 threads, head views taken as they stand with ``make -o``): the search chose 55 ps (hold +14.6 ps into the heads and +15.8 ps out of them, both corners), and four stages gave 14.9, 28.1, 41.3 and 54.5 ps at FF. The wires of one net were taken up and of 8 crossing the 4 new cells. The fill was placed again (186,600 cells). The route's first iteration met 2,127 violations, nearly all metal spacing on M1 (1,256) and M2 (725), 502 of them on gated clock trunks of the reduction tree (``clknet_0_u_reduce*``), far from the change; the second left 1,984. In the third, DRT-1231 stopped it on ``u_reduce0/west_data[106]$_DFF_P_/SE``, the same pin as in the stopped round above, and the route began again after the wires of the 5 nets crossing that cell were taken up. The second start met 4,129 and then 3,968 violations, and DRT-1231 stopped it in the third iteration on ``u_reduce2/g_buffer[0].g_slot[1].value[60]$_DFF_P_/SE``; the third start met 6,126 and 5,950, and stopped on ``u_reduce0/g_buffer[2].g_slot[1].value[88]$_DFF_P_/SI``. After three starts the step gives up (``route_repair_round``), and the round failed at 17:08 with no database written. Each start's first iteration added about 2,000 violations to what the one before left, and its second iteration removed fewer than 200. Those in the first start's second iteration (1,984) were metal spacing on M1 (1,256) and M2 (725), nearly all between clock nets (trim buffers' nets, gated clock trunks ``clknet_0_*``, ``u_requant/partial_clk``) and the VDD or VSS rails, at cells far from the four new ones. The DRT-1231 pins are the SE and SI pins of SDFHx1 flops in the reduction tree; SE has an M2 shape across the whole cell. The cause of the new spacing violations was not found in this session; the fill, placed again by the round, is the same as before it (a probe removed and placed the fill of ``5_route`` again: 200,717 cells before and after, all of the same master at the same place).
 
 Release checkout: the head from a clean build folder
 ----------------------------------------------------
