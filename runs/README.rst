@@ -424,3 +424,25 @@ One row a run that decided something. Setup figures are at SS with 5% OCV and th
      - 0 in routing (5 iterations)
      - die 312,158
      - head_top_closure.rst
+   * - head from a clean checkout (release checkout)
+     - head
+     - 5f952a0
+     - synthesis to views (``make signoff``, head's part, 8 threads, 2 h 45 min); every database, the DEF, netlist, abstract and three Liberty views identical to the signed-off head's
+     - +180.4 (as signed off)
+     - 0
+     - +4.9 FF (as signed off)
+     - 0
+     - 0 in routing
+     - die 31,184
+     - head_top_closure.rst
+   * - top balance round on the rebuilt top
+     - top
+     - e5507de
+     - final step's first round (``balance``): 4 BUFx4 stages at the register tree's root (54.5 ps at FF, chosen for +14.6 / +15.8 ps boundary hold by derates on extracted wires); route failed after three starts stopped by DRT-1231
+     - not extracted
+     - 
+     - emulated +14.6 FF at the boundary, before repair
+     - 
+     - 2,127 / 4,129 / 6,126 after each start's first iteration; no database
+     - die 312,158
+     - head_top_closure.rst
