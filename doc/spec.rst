@@ -102,7 +102,7 @@ Each head keeps eight layers of recurrent state. Layer l's state S is a 32x32 ma
    o[i]     = sum over j of S'[i][j] * q[j]                29 bits
    y[i]     = (o[i] * r[i] + 64) >>> 7                     head output, INT32
 
-``>>>`` is an arithmetic shift right and ``sat16`` clamps to -32768 to 32767. d and r are unsigned 8-bit values in units of 1/128, so 128 is 1.0 and 255 is 1.99. The widths follow from the ranges: |S d| < 2^23, so D fits in 17 bits. |S' q| <= 2^22, and 32 of them fit in 28 bits plus sign. |o r| < 2^36, so y fits in 30 bits.
+``>>>`` is an arithmetic shift right and ``sat16`` clamps to -32768 to 32767. d and r are unsigned 8-bit values in units of 1/128, so 128 is 1.0 and 255 is 1.99. The widths follow from the ranges: ``|S d|`` < 2^23, so D fits in 17 bits. ``|S' q|`` <= 2^22, and 32 of them fit in 28 bits plus sign. ``|o r|`` < 2^36, so y fits in 30 bits.
 
 **Start of segment.** In this revision the flag clears the output accumulator only: the head's outputs y of a flagged token-layer are all zero, while the state is updated as usual. The user sets the flag on the first token of a segment for every layer, so eight times a segment in each head. The changed revision (see ECO frame) also forces D to zero in every lane, so the flagged token-layer restarts the layer from S' = sat16(P).
 
