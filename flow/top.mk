@@ -230,7 +230,8 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/drc_repair.stamp
 	cat $(TOP_BUILD)/reports/5_route/drc_count.txt
 
 # Repair on extracted wires in three rounds (route_final): the register
-# tree's root delayed against the heads' branch (top_clock_balance.tcl),
+# tree's root delayed against the heads' branch, with the tree's
+# non-default rules taken off before the route (top_clock_balance.tcl),
 # then, as in the head, timing repair and long-wire repeaters on the last
 # slew misses. Each round's wires are extracted in a session of their own;
 # the changed cells' nets are routed again and the DRC repair's rounds mend

@@ -24,6 +24,29 @@
 # stages' own nets are not yet extracted, so their delay is read with pin
 # loads only; the next round extracts everything again.
 
+# CLOCK RULES
+# The tree's builder gives its nets non-default rules (double spacing). On
+# the routed top, the detailed router run again with no change at all met
+# some 2,000 metal spacing violations in its first iteration, between those
+# clock nets' M1 and M2 shapes and the rails, and each final round's route
+# that started from there stopped with DRT-1231 on a scan pin in its third;
+# with the rules taken off every net first, the same run met none (run
+# record *Head and top closure*). The wires keep the width and spacing they
+# were drawn with; the rules come off before this round's route, and the
+# rounds after it read the database without them.
+proc clear_clock_rules {} {
+  global block
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "clock rules: non-default rule taken off $cleared nets"
+  return $cleared
+}
+
 proc boundary_worst {args} {
   set paths [find_timing_paths {*}$args -group_path_count 1 -sort_by_slack]
   if {![llength $paths]} {
@@ -67,6 +90,7 @@ proc pin_arrival_min {pin} {
 
 proc balance_head_clock {report_dir} {
   global block
+  clear_clock_rules
   set roots [register_root_cells]
   set report [open $report_dir/clock_balance.txt w]
   # The fast corner's early delay of each root cell, and the SDC's derates
