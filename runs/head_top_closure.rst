@@ -372,3 +372,20 @@ Release checkout: the head from a clean build folder
 ``make signoff`` in a fresh clone at commit 5f952a0, its build folder empty, started at 12:58 at the makefile's thread counts (8 for the head), beside the top's runs. The head's part (``make final-head views-head``) wrote its timing views at 15:45. Every output was compared with the signed-off head's by SHA-256: ``2_floorplan.odb``, ``3_place.odb``, ``4_cts.odb``, ``5_1_grt.odb``, ``5_route.odb`` (7 violations, as before), ``5_3_final.odb``, ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``lae_head.lef`` and the three Liberty views are identical. The synthesized netlist differs only in the source paths that Yosys writes into its attributes. The third placement, first made in a scratch folder at 6 threads, is therefore what the makefile builds at 8.
 
 The clone was then brought to commit e5507de (the top's balance round) while the head's part ran. The top's part read the changed ``route_final.tcl`` into the head's final-step stamp and made the head's final step again; its first round's database came out identical once more.
+
+Top: the router on the unchanged routed top, with and without the tree's rules
+-------------------------------------------------------------------------------
+
+Two probes on the rebuilt top's ``5_route`` database as it stands (scratch script in the flow's session, ``top_route_setup.tcl``; no change, no incremental global route, ``detailed_route`` for one iteration as the flow calls it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Violations after the first iteration
+   * - As routed, the clock tree's non-default rules on 503 nets (7 threads)
+     - 1,985 (rising steadily with the router's progress, 92 at 10%, 1,062 at 50%)
+   * - The same, with the rules taken off every net first (4 threads)
+     - 0
+
+So the violations that every final round met came from the router itself on the routed top, not from the rounds' changes or the incremental global route: with the clock tree's double-spacing rules in force, its check finds the clock nets' M1 and M2 shapes too close to the rails, where the first route had drawn them. The first final round now takes the rules off every net before its route (``clear_clock_rules`` in ``flow/scripts/top_clock_balance.tcl``, commit 3fce222); the wires keep the width and spacing that they were drawn with, and the later rounds read the database without the rules. The balance round was started again on that commit at 17:44.
