@@ -440,9 +440,20 @@ One row a run that decided something. Setup figures are at SS with 5% OCV and th
      - e5507de
      - final step's first round (``balance``): 4 BUFx4 stages at the register tree's root (54.5 ps at FF, chosen for +14.6 / +15.8 ps boundary hold by derates on extracted wires); route failed after three starts stopped by DRT-1231
      - not extracted
-     - 
+     - not extracted
      - emulated +14.6 FF at the boundary, before repair
-     - 
+     - not run
      - 2,127 / 4,129 / 6,126 after each start's first iteration; no database
+     - die 312,158
+     - head_top_closure.rst
+   * - top balance round, clock tree's rules off
+     - top
+     - 3fce222
+     - ``5_3_clock`` (balance round routed); the timing round's repair on its extraction, route running at the session's end
+     - -16.73 SS and FF loaded (extracted, before the timing round's repair)
+     - not read
+     - -8.10 (extracted, before repair; 2 endpoints repaired)
+     - not run
+     - 0 in routing (62, 1, 0)
      - die 312,158
      - head_top_closure.rst
