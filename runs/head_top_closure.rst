@@ -392,4 +392,4 @@ So the violations that every final round met came from the router itself on the 
 
 The balance round on commit 3fce222 (``make final-top``, 7 threads, started 17:44): the rules came off 503 nets, the search chose 55 ps again and inserted the same four stages, the wires of one net and of 8 crossing the new cells were taken up, and the route stood at 62, 1 and 0 violations after its three iterations; ``5_3_clock.odb`` was written at 18:08, with no DRT-1231.
 
-The timing round then read that database's own extraction. Before repair, with SS and FF loaded together: setup -16.73 ps (the ``u_requant`` paths, as before the balance) and hold -8.10 ps, against -17.00 and -37.70 ps on ``5_route``. Its repair found 13 slew violations (6 cells resized, 7 buffers), 25 setup endpoints (13 cells resized, 9 of them Vt swaps) and 2 hold endpoints (2 delay cells, against 767 endpoints and 519 delay cells in the round on the unbalanced top), and took up the wires of 60 nets on and 56 crossing the 28 changed cells. Its route was running when the session landed, and the repeaters round, the final files, the GDS and the top's full run had not run.
+The timing round then read that database's own extraction. Before repair, with SS and FF loaded together: setup -16.73 ps (the ``u_requant`` paths, as before the balance) and hold -8.10 ps, against -17.00 and -37.70 ps on ``5_route``. Its repair found 13 slew violations (6 cells resized, 7 buffers), 25 setup endpoints (13 cells resized, 9 of them Vt swaps) and 2 hold endpoints (2 delay cells, against 767 endpoints and 519 delay cells in the round on the unbalanced top), and took up the wires of 60 nets on and 56 crossing the 28 changed cells. Its route stood at 700 violations after its first iteration (18:31) and was running when the session landed; the repeaters round, the final files, the GDS and the top's full run had not run.
