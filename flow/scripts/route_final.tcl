@@ -91,19 +91,132 @@ proc in_macro {x y} {
   return 0
 }
 
+# On the routed top the misses stood on nets of other kinds too: a hold
+# buffer's own output, 55 um from its one load (the pin named is the
+# driver, so the repeater goes on its net's load), and two scan-enable nets
+# of 23 and 39 pins whose clusters of flops lie within 50 um of a strong
+# driver while one clock gate's enable lies 60 to 70 um beyond the rest
+# (0.357 and 0.334 ns at that pin, 0.31 ns at the cluster's far end). For
+# such a net the loads that stand at least SPLIT_GAP um further from the
+# driver than the next load, and within SPLIT_GAP um of the violating pin,
+# get a buffer of their own at the nearest pin of the rest of the net,
+# where the net's wire to them branches off (record *Head and top closure*).
+set split_gap 20.0
+
+proc pin_xy {iterm} {
+  set xy [$iterm getAvgXY]
+  if {[lindex $xy 0]} {
+    return [lrange $xy 1 2]
+  }
+  return [[$iterm getInst] getLocation]
+}
+
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc split_far_loads {sta_pin net load count} {
+  global block split_gap
+  set dbu [$block getDbUnitsPerMicron]
+  set gap [expr {$split_gap * $dbu}]
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $driver] != 1 || [llength [$net getBTerms]] != 0} {
+    puts "repeaters: [$net getName] left, it has [llength $driver] cell drivers and [llength [$net getBTerms]] ports"
+    return {}
+  }
+  set origin [pin_xy $driver]
+  set target [pin_xy $load]
+  set near {}
+  set far {}
+  set reach [manhattan $origin $target]
+  foreach iterm $loads {
+    set xy [pin_xy $iterm]
+    if {[manhattan $origin $xy] >= $reach - $gap && [manhattan $xy $target] <= $gap} {
+      lappend far $iterm
+    } else {
+      lappend near [list $iterm $xy]
+    }
+  }
+  # The far group must stand clear of the rest by the gap.
+  set tap $origin
+  set tap_distance [manhattan $origin $target]
+  set nearest_reach 0
+  foreach entry $near {
+    lassign $entry iterm xy
+    set reach_near [manhattan $origin $xy]
+    set nearest_reach [expr {max($nearest_reach, $reach_near)}]
+    if {[manhattan $xy $target] < $tap_distance} {
+      set tap $xy
+      set tap_distance [manhattan $xy $target]
+    }
+  }
+  set far_reach $reach
+  foreach iterm $far {
+    set far_reach [expr {min($far_reach, [manhattan $origin [pin_xy $iterm]])}]
+  }
+  if {$near eq {} || $far_reach - $nearest_reach < $gap || [in_macro {*}$tap]} {
+    puts [format "repeaters: %s left, its %d loads stand in no group %.0f um beyond the rest" \
+      [$net getName] [llength $loads] $split_gap]
+    return {}
+  }
+  # The timer's pins of the far loads (the database escapes brackets in
+  # instance names, the timer does not).
+  set far_pins {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects $sta_pin]] {
+    if {[lsearch -exact $far [sta::sta_to_db_pin $pin]] >= 0} {
+      lappend far_pins $pin
+    }
+  }
+  if {[llength $far_pins] != [llength $far]} {
+    error "repeaters: [llength $far] far loads on [$net getName], [llength $far_pins] found by the timer"
+  }
+  set place [list [expr {[lindex $tap 0] / double($dbu)}] [expr {[lindex $tap 1] / double($dbu)}]]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $far_pins -location $place \
+    -buffer_name eco_repeater_$count -net_name eco_repeater_net_$count
+  puts [format "repeaters: eco_repeater_%d at (%.2f, %.2f) um on net %s, driving %d of its %d loads, %.1f um beyond the rest" \
+    $count {*}$place [$net getName] [llength $far] [llength $loads] [expr {($far_reach - $nearest_reach) / $dbu}]]
+  return $far
+}
+
 proc long_wire_repeaters {pins} {
   global block
   set dbu [$block getDbUnitsPerMicron]
   set count 0
+  set nets {}
   foreach name $pins {
-    set load [$block findITerm $name]
-    if {$load eq "NULL"} {
+    # The timer's name: the database escapes a bracket in an instance's name.
+    set sta_pin [get_pins -quiet $name]
+    if {$sta_pin eq "" || [set load [sta::sta_to_db_pin $sta_pin]] eq "NULL" || $load eq ""} {
       error "slew violator $name is not an instance pin"
     }
     set net [$load getNet]
+    if {[lsearch -exact $nets [$net getName]] >= 0} {
+      puts "repeaters: $name left, its net [$net getName] was handled"
+      continue
+    }
+    lappend nets [$net getName]
     set iterms [$net getITerms]
+    if {[$load isOutputSignal] && [llength $iterms] == 2} {
+      set load [lindex $iterms [expr {[lindex $iterms 0] eq $load ? 1 : 0}]]
+      foreach pin [get_pins -of_objects [get_nets -of_objects $sta_pin]] {
+        if {[sta::sta_to_db_pin $pin] eq $load} {
+          set name [get_full_name $pin]
+        }
+      }
+      puts "repeaters: $name, the load of the driver named, takes its place"
+    }
     if {[llength $iterms] != 2 || [llength [$net getBTerms]] != 0} {
-      puts "repeaters: $name left, its net [$net getName] has [llength $iterms] cell pins and [llength [$net getBTerms]] ports"
+      if {[llength [split_far_loads $sta_pin $net $load [expr {$count + 1}]]] > 0} {
+        incr count
+      }
       continue
     }
     set driver [lindex $iterms [expr {[lindex $iterms 0] eq $load ? 1 : 0}]]
