@@ -39,17 +39,22 @@ lae_head_eco,synth_cells,55647
 lae_head_eco,timed_endpoints,34096
 lae_head_eco,wire_length_um,472159
 lae_top,bench_conv_macs_per_cycle,192
+lae_top,bench_conv_macs_per_cycle_kh10,164
+lae_top,bench_conv_macs_per_cycle_kh11,171
+lae_top,bench_conv_macs_per_cycle_kh14,187
+lae_top,bench_conv_macs_per_cycle_kh15,192
+lae_top,bench_tile_to_round_cycles,125
 lae_top,bench_token_layer_cycles,128
-lae_top,cell_area_um2,9569.29
+lae_top,cell_area_um2,9447.77
 lae_top,core_area_um2,310578
 lae_top,die_area_um2,312158
 lae_top,excepted_endpoints,1242
 lae_top,exceptions,16
-lae_top,hold_slack_ns,-0.015045
+lae_top,hold_slack_ns,0.006038
 lae_top,max_delays_ns,1.25
 lae_top,period_ns,1.25
-lae_top,power_mw,487.761
-lae_top,setup_slack_ns,-0.015709
+lae_top,power_mw,467.112
+lae_top,setup_slack_ns,0.003472
 lae_top,synth_cells,41384
 lae_top,timed_endpoints,36854
-lae_top,wire_length_um,1.00885e+06
+lae_top,wire_length_um,1.00351e+06
