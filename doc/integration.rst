@@ -263,9 +263,9 @@ Inside the top, the tree must reach each head's ``clk`` pin earlier than the spi
      - 209.9
      - 210.0
 
-The top's tree is balanced to the SS figure. On the top rebuilt from placement on the signed-off head (run record *Head and top closure*, commit 3d3cd76), the tree reached the heads' ``clk`` pins at 517.2 to 519.6 ps at SS and the core registers at a mean of 856.5 ps, 3.6 ps off the head's 341.7 ps (placement estimate). On that top's detailed route, read with the sign-off's SPEF one corner at a time, the core registers' mean was 798.6 ps at SS and 507.7 ps at FF, and the heads' pins 523.9 to 545.4 ps and 374.3 to 392.6 ps. The heads' port registers then stand 67 to 88 ps (SS) and 77 to 95 ps (FF) after the core registers, which costs hold at the heads' inputs (-37.7 ps at FF before the final rounds). The top's final step therefore begins with a round that sets the register tree's root against the heads' branch on the extracted wires: on that top it chose 55 ps at FF, the best worst hold across the boundary (+14.6 ps into the heads, +15.8 ps out of them, both corners, before repair), and inserted four BUFx4 stages (54.5 ps at FF). An integrator who builds a different top should read the heads' ``clk`` arrivals and the core registers' mean on extracted wires, not on the tree's estimate.
+The top's tree is balanced to the SS figure. On the top rebuilt from placement on the signed-off head (run record *Head and top closure*, commit 3d3cd76), the tree reached the heads' ``clk`` pins at 517.2 to 519.6 ps at SS and the core registers at a mean of 856.5 ps, 3.6 ps off the head's 341.7 ps (placement estimate). On that top's detailed route, read with the sign-off's SPEF one corner at a time, the core registers' mean was 798.6 ps at SS and 507.7 ps at FF, and the heads' pins 523.9 to 545.4 ps and 374.3 to 392.6 ps. The heads' port registers then stand 67 to 88 ps (SS) and 77 to 95 ps (FF) after the core registers, which costs hold at the heads' inputs (-37.7 ps at FF before the final rounds). The top's final step therefore begins with a round that sets the register tree's root against the heads' branch on the extracted wires: on that top it chose 55 ps at FF, the best worst hold across the boundary (+14.6 ps into the heads, +15.8 ps out of them, both corners, before repair), and inserted four BUFx4 stages (54.5 ps at FF). An integrator who builds a different top should read the heads' ``clk`` arrivals and the core registers' mean on extracted wires, not on the tree's estimate. On the signed-off top (run record *Head and top closure*, section *Top: the timing and repeaters rounds, and the full run*, commit e25955c; the flow's report on its extraction), the heads' ``clk`` pins are reached at 543.2 to 564.7 ps at SS and 389.5 to 407.8 ps at FF, and the core registers at a mean of 934.0 ps and 590.0 ps.
 
-For the chip, the top's port budgets count from the register nearest the mean clock arrival of each clock inside the top (the reference register in the views' SDCs). The chip's registers on those paths must be clocked at about the same arrival. On the previous head's top (run *Top on the head's final views, and its first full sign-off run with the heads' layout*) the core registers' mean arrival was 905.9 ps at SS and 707.3 ps at TT after ``clk``.
+For the chip, the top's port budgets count from the register nearest the mean clock arrival of each clock inside the top (the reference register in the views' SDCs). The chip's registers on those paths must be clocked at about the same arrival. On the signed-off top (sign-off's full run, commit e25955c) the mean arrival that the budgets count from was 877.4 ps at SS, 673.3 ps at TT and 555.5 ps at FF after ``clk`` (pt_clk 571.8, 454.7 and 387.6 ps; ring_clk 131.9, 100.0 and 81.8 ps). A flat timing run of both levels takes that mean over the heads' registers too, which moves it earlier by about 34 ps at SS and turns the output ``in_tready``'s +12.7 ps into -21.1 ps (run record *Head and top closure*, section *Flat timing*); the budgets here are the top's, as sign-off reads them.
 
 Resets
 ------
@@ -402,7 +402,7 @@ Base and ECO revisions
 
 Both revisions are handed off with the same set of views. They differ in one function: in the ECO revision a start-of-segment token-layer also forces the decayed term to zero in every lane, so the layer restarts from the value-key product, where the base clears only the output accumulator (*kakinada-lae specification*, sections Attention and ECO frame). Software that relies on the flag must know which revision it runs on.
 
-The change is made from the base head's routed database. Its pins, SRAM placement, clock tree and power grid do not move, so the head's abstract stays the base's and the top's floorplan holds. At most 300 cells are added or moved in a head. The new flip-flops join the scan chains that pass by, so those head chains, and the top chains through them, grow by the new flip-flops. In the signed-off change-order head (run *Head and top closure*, commit 32b822e) the stage added 169 cells and moved none, and the two flag registers joined chain 3, which has 1,002 flip-flops; the other seven chains keep 1,000. Its abstract equals the base's, and its timing models differ from the base's by the new paths only (port-register latency within 0.1 ps, table above). The top's timing with the changed heads comes from ``make final-top-eco``, which waits for the base top, and ``build/views/eco/`` holds the views once ``make views`` has run.
+The change is made from the base head's routed database. Its pins, SRAM placement, clock tree and power grid do not move, so the head's abstract stays the base's and the top's floorplan holds. At most 300 cells are added or moved in a head. The new flip-flops join the scan chains that pass by, so those head chains, and the top chains through them, grow by the new flip-flops. In the signed-off change-order head (run *Head and top closure*, commit 32b822e) the stage added 169 cells and moved none, and the two flag registers joined chain 3, which has 1,002 flip-flops; the other seven chains keep 1,000. Its abstract equals the base's, and its timing models differ from the base's by the new paths only (port-register latency within 0.1 ps, table above). The top's timing with the changed heads comes from ``make final-top-eco``: on the signed-off top (run *Head and top closure*, commit e25955c) it reads the same slack as the base, setup +3.5 ps and hold +9.3 ps at SS, hold +5.9 ps at FF, and the top's chain 3 holds 8,901 flip-flops (16 more). ``build/views/eco/`` holds the views once ``make views`` has run.
 
 What the figures rest on
 ------------------------

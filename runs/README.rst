@@ -457,3 +457,36 @@ One row a run that decided something. Setup figures are at SS with 5% OCV and th
      - 0 in routing (62, 1, 0)
      - die 312,158
      - head_top_closure.rst
+   * - top timing and repeaters rounds, full run
+     - top
+     - e25955c
+     - ``6_final`` and GDS; ``SIGNOFF PASS lae_top`` (30 checks)
+     - +3.47 SS
+     - 0
+     - +9.26 SS, +6.04 FF
+     - not run
+     - 0 in routing; 0 in the deck on 633 windows
+     - die 312,158
+     - head_top_closure.rst
+   * - flat timing, signed-off levels
+     - both
+     - e25955c
+     - both final netlists with their full runs' SPEF
+     - -21.1 SS (``in_tready``, port reference over both levels)
+     - -21.1
+     - -6.9 SS (13 endpoints), +4.9 FF
+     - -
+     - -
+     - -
+     - head_top_closure.rst
+   * - change order, both levels on the signed-off top
+     - both
+     - e25955c
+     - ``SIGNOFF PASS lae_head_eco`` (29 checks) and ``SIGNOFF PASS lae_top_eco`` (30 checks)
+     - +3.47 SS
+     - 0
+     - +6.04 FF
+     - not run
+     - 0 in routing; 0 in the deck
+     - die 312,158
+     - head_top_closure.rst

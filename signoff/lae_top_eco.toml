@@ -17,9 +17,11 @@ gds = "$build/lae_top_eco/6_final.gds"
 
 # FROZEN
 # Nothing of the top may change: the heads' views and layout are the only
-# difference from the base.
+# difference from the base. The changed revision's database is the base
+# top's own, so the start is the base top's DEF as written from it (sign-off
+# refuses a start that is the final database file itself).
 [frozen]
-start = "$build/lae_top/6_final.odb"
+start = "$build/lae_top/6_final.def"
 keep = ["ports", "netlist", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "The change order touches only the inside of the head, whose abstract stays the same."
 
