@@ -83,7 +83,7 @@ $(ECO_TOP)/gds.stamp: flow-stamps $(TOP_BUILD)/6_final.def $(ECO_HEAD)/6_final.g
 	$(call content_stamp,$(TOP_BUILD)/6_final.def $(TOP_KLAYOUT_TECH) $(ECO_TOP_GDS_LIBRARIES) $(ECO_TOP_LEFS),)
 
 $(ECO_TOP)/reports/6_final/timing.stamp: flow-stamps $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(ECO_HEAD_VIEWS)
-	$(call content_stamp,$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(ECO_HEAD_VIEWS) $(TOP_SDC) \
+	$(call content_stamp,$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(ECO_HEAD_VIEWS) $(TOP_SDC) $(TOP_VIEWS_SDC) \
 		flow/scripts/corners.tcl flow/scripts/top_report.tcl flow/scripts/stage_slack.tcl,)
 
 $(ECO_TOP)/lae_top.lyt: $(TOP_KLAYOUT_TECH) $(ECO_TOP_LEFS)

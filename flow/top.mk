@@ -2,6 +2,10 @@
 TOP_BUILD := $(BUILD)/lae_top
 TOP_NETLIST ?= $(TOP_BUILD)/1_synth.v
 TOP_SDC := flow/constraints/lae_top.func.sdc
+# The heads' timing models hold the head's late derate already; this SDC
+# sets the early derate on the heads' instances wherever the top is timed
+# with them from the final rounds on (see the file).
+TOP_VIEWS_SDC := flow/constraints/lae_top.views.sdc
 TOP_THREADS ?= 7
 TOP_OPENROAD = openroad -exit -no_init -no_splash -threads $(TOP_THREADS)
 
@@ -38,7 +42,7 @@ $(TOP_VIEW_DIR)/lae_head_%.lib: $(HEAD_VIEW_DIR)/lae_head_%.lib flow-stamps
 	@cmp -s $< $@ || { cp $< $@; echo "top: head timing view from $<"; }
 
 TOP_ENV = FLOW_SCRIPTS=flow/scripts PLATFORM_DIR=$(FLOW_PLATFORM) SDC_FILE=$(TOP_SDC) \
-	THREADS=$(TOP_THREADS) TOP_BUILD=$(TOP_BUILD)
+	VIEWS_SDC_FILE=$(TOP_VIEWS_SDC) THREADS=$(TOP_THREADS) TOP_BUILD=$(TOP_BUILD)
 
 # The platform's cell GDS and the head's own, with the head's final views.
 # The placeholder and the early views come without the head's layout, so the
@@ -164,7 +168,8 @@ $(TOP_BUILD)/drc_repair.stamp: flow-stamps $(TOP_BUILD)/5_2_route.odb $(TOP_BUIL
 		flow/scripts/route_detail_procs.tcl flow/scripts/route_drc_procs.tcl flow/scripts/route_drc_repair.tcl,$(TOP_DRC_REPAIR_ROUNDS))
 
 TOP_FINAL_SCRIPTS = $(TOP_ROUTE_SETUP) flow/scripts/route_detail_procs.tcl flow/scripts/route_drc_procs.tcl \
-	flow/scripts/extract.tcl flow/scripts/route_final.tcl flow/scripts/top_clock_balance.tcl
+	flow/scripts/extract.tcl flow/scripts/route_final.tcl flow/scripts/top_clock_balance.tcl \
+	flow/scripts/top_final_setup.tcl $(TOP_VIEWS_SDC)
 $(TOP_BUILD)/clock_balance.stamp: flow-stamps $(TOP_BUILD)/5_route.odb $(TOP_HEAD_LIBS)
 	$(call content_stamp,$(TOP_BUILD)/5_route.odb $(TOP_BUILD)/reports/5_route/drc.rpt $(TOP_FINAL_SCRIPTS),\
 		$(word 1,$(TOP_FINAL_ROUNDS)) $(TOP_DRC_REPAIR_ROUNDS))
@@ -184,7 +189,7 @@ $(TOP_BUILD)/gds.stamp: flow-stamps $(TOP_BUILD)/6_final.def $(TOP_GDS_HEADS)
 	$(call content_stamp,$(TOP_BUILD)/6_final.def $(TOP_KLAYOUT_TECH) $(TOP_GDS_LIBRARIES) $(TOP_LEFS),$(TOP_GDS_EMPTY))
 
 $(TOP_BUILD)/reports/%/timing.stamp: flow-stamps $(TOP_BUILD)/%.odb $(TOP_HEAD_LIB_TYPICAL) $(TOP_HEAD_LIBS)
-	$(call content_stamp,$(TOP_BUILD)/$*.odb $(TOP_SDC) $(TOP_HEAD_LIBS) flow/scripts/corners.tcl \
+	$(call content_stamp,$(TOP_BUILD)/$*.odb $(TOP_SDC) $(TOP_VIEWS_SDC) $(TOP_HEAD_LIBS) flow/scripts/corners.tcl \
 		flow/scripts/top_report.tcl flow/scripts/stage_slack.tcl,)
 
 $(TOP_BUILD)/reports/6_final/timing.stamp: $(TOP_BUILD)/6_final.spef
@@ -254,7 +259,7 @@ define top_final_round
 		$(TOP_OPENROAD) flow/scripts/extract.tcl > $(TOP_BUILD)/logs/$(1)_extract.log 2>&1 \
 		|| { tail -20 $(TOP_BUILD)/logs/$(1)_extract.log; exit 1; }
 	rm -f $@.tmp.failed
-	$(call top_route,route_final,$(TOP_BUILD)/$(1).odb,$(2),ROUTE_SETUP=top_route_setup.tcl \
+	$(call top_route,route_final,$(TOP_BUILD)/$(1).odb,$(2),ROUTE_SETUP=top_final_setup.tcl \
 		PARASITICS=$(TOP_BUILD)/$(1).spef INPUT_DRC=$(TOP_BUILD)/reports/$(1)/drc.rpt \
 		FINAL_REPAIR=$(3) DRC_REPAIR_ROUNDS=$(TOP_DRC_REPAIR_ROUNDS))
 	cat $(TOP_BUILD)/reports/$(2)/drc_count.txt

@@ -129,8 +129,14 @@ read_db $$::env(INPUT_DB)
 read_spef $$::env(INPUT_SPEF)
 set ::clock_tree_built 1
 read_sdc $$::env(SDC_FILE)
+if {$$::env(HEAD_LIB) ne ""} {
+  read_sdc $$::env(VIEWS_SDC_FILE)
+}
 write_sdc -no_timestamp $$::env(OUTPUT_SDC)
 endef
+
+# With the heads' timing models, the top also reads their early derate.
+VIEWS_SDC := flow/constraints/lae_top.views.sdc
 
 # The script reaches the shell through the environment, so that a dry run
 # writes nothing.
@@ -140,13 +146,13 @@ $(VIEWS)/%.sdc: export VIEW_SDC_SCRIPT = $(view_sdc_script)
 define view_constraints
 $(VIEWS)/$(1)/$(2)/constraints.%.stamp: flow-stamps $(3)/6_final.odb $(VIEWS)/$(1)/$(2)/$(2).SS.spef $(4)
 	$$(call content_stamp,$(3)/6_final.odb $(VIEWS)/$(1)/$(2)/$(2).SS.spef $(4) flow/constraints/$(2).$$*.sdc \
-		flow/scripts/corners.tcl,$$(subst $$(newline), ,$$(view_sdc_script)))
+		$(if $(4),$(VIEWS_SDC)) flow/scripts/corners.tcl,$$(subst $$(newline), ,$$(view_sdc_script)))
 
 $(VIEWS)/$(1)/$(2)/$(2).%.sdc: $(VIEWS)/$(1)/$(2)/constraints.%.stamp
 	@mkdir -p $(VIEWS)/$(1)/logs
 	printf '%s\n' "$$$$VIEW_SDC_SCRIPT" > $(VIEWS)/$(1)/logs/$(2).$$*.sdc.tcl
 	$$(FLOW_ENV) INPUT_DB=$(3)/6_final.odb INPUT_SPEF=$(VIEWS)/$(1)/$(2)/$(2).SS.spef HEAD_LIB=$(4) \
-		SDC_FILE=flow/constraints/$(2).$$*.sdc OUTPUT_SDC=$$@.tmp \
+		SDC_FILE=flow/constraints/$(2).$$*.sdc VIEWS_SDC_FILE=$(VIEWS_SDC) OUTPUT_SDC=$$@.tmp \
 		$$(VIEW_OPENROAD) $(VIEWS)/$(1)/logs/$(2).$$*.sdc.tcl > $(VIEWS)/$(1)/logs/$(2).$$*.sdc.log 2>&1 \
 		|| { tail -20 $(VIEWS)/$(1)/logs/$(2).$$*.sdc.log; exit 1; }
 	mv $$@.tmp $$@

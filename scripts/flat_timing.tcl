@@ -167,17 +167,85 @@ if {!$trial} {
   }
 }
 
+# PORT BUDGET REFERENCE
+# The top's port budgets are the top's contract with the chip: they count
+# from the register nearest the mean clock arrival at the top's own
+# registers, as the top's sign-off measures them, where each head is a macro
+# with no registers of its own (integration notes, section on the port
+# budgets). Read flat, the SDC's at_mean_arrival would take the mean over the
+# heads' registers too, a different reference that no check of the top
+# uses; the copy of the SDC read here asks for the top's reference instead.
+# The mean over both levels is still printed, for comparison.
+proc top_reference {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} {
+    return [list -clock $name]
+  }
+  set top_pins {}
+  set times {}
+  dict for {pin corners} $pins {
+    if {[string match u_head* [sta::get_full_name $pin]]} {
+      continue
+    }
+    dict set top_pins $pin $corners
+    dict for {corner time} $corners {
+      dict lappend times $corner $time
+    }
+  }
+  if {![dict size $top_pins]} {
+    fail "no register of the top is clocked by $name"
+  }
+  set top_means [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+  set ranked {}
+  dict for {pin corners} $top_pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} {
+      continue
+    }
+    set off 0
+    dict for {corner time} [dict get $rising $name] {
+      set off [expr {max($off, abs($time - [dict get $top_means $corner]))}]
+    }
+    lappend ranked [list $off [sta::get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} {
+    fail "$name reaches every register of the top inverted"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  set ::clock_arrival::chosen($name,$label) $pin
+  dict for {corner mean} $top_means {
+    puts [format "reference of %s at %s: mean %.1f ps over %d registers of the top, %.1f ps over %d of both levels" \
+      $name $corner [expr {$mean * 1e12}] [dict size $top_pins] [expr {[dict get $means $corner] * 1e12}] [dict size $pins]]
+  }
+  return [list -clock $name -reference_pin $pin]
+}
+
+proc top_reference_sdc {sdc out_dir} {
+  set channel [open $sdc]
+  set text [read $channel]
+  close $channel
+  set count [regsub -all {\[at_mean_arrival } $text {[top_reference } text]
+  if {$count == 0} {
+    fail "$sdc takes no port budget from at_mean_arrival"
+  }
+  set copy $out_dir/[file tail $sdc]
+  set channel [open $copy w]
+  puts -nonewline $channel $text
+  close $channel
+  return $copy
+}
+
 # CONSTRAINTS
 # The top's own SDC. It names no SRAM, since all of them sit in the heads, so
 # the heads' 10% derate on the typical-only SRAM views is applied here.
 set ::clock_tree_built [expr {!$trial}]
-read_sdc $sdc
+read_sdc [top_reference_sdc $sdc $report_dir]
 set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_256x32}]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
-# The port budgets count from the register nearest the mean clock arrival,
-# here over both levels. With the tree built, each clock must have found one.
+# The port budgets count from the register of the top nearest its mean clock
+# arrival. With the tree built, each clock must have found one.
 if {!$trial} {
   foreach clock {clk pt_clk ring_clk} {
     set chosen [array names ::clock_arrival::chosen $clock,*]

@@ -17,11 +17,11 @@ gds = "build/lae_top/6_final.gds"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["flow/constraints/lae_top.func.sdc"]
+sdc = ["flow/constraints/lae_top.func.sdc", "flow/constraints/lae_top.views.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/constraints/lae_top.shift.sdc"]
+sdc = ["flow/constraints/lae_top.shift.sdc", "flow/constraints/lae_top.views.sdc"]
 
 # PORT BUDGETS
 # The functional pins keep their functional budgets at the shift clock.

@@ -40,11 +40,11 @@ max = 0
 # MODES
 [[mode]]
 name = "func"
-sdc = ["flow/constraints/lae_top.func.sdc"]
+sdc = ["flow/constraints/lae_top.func.sdc", "flow/constraints/lae_top.views.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/constraints/lae_top.shift.sdc"]
+sdc = ["flow/constraints/lae_top.shift.sdc", "flow/constraints/lae_top.views.sdc"]
 
 # PORT BUDGETS
 # The functional pins keep their functional budgets at the shift clock.

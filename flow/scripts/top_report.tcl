@@ -12,6 +12,10 @@ read_db $::env(INPUT_DB)
 set_flow_rules
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+# With the heads' timing models, their early derate (lae_top.views.sdc).
+if {$::env(HEAD_LIB) ne ""} {
+  read_sdc $::env(VIEWS_SDC_FILE)
+}
 set block [ord::get_db_block]
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
