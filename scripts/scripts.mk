@@ -2,7 +2,7 @@
 # What the sign-off command does not judge: the scan chains, unknown control
 # outputs after reset, and timing across the hierarchy.
 SIGNOFF_FULL := $(BUILD)/signoff_full
-SIGNOFF_FULL_JOBS ?= 8
+SIGNOFF_FULL_JOBS ?= 7
 SCRIPT_THREADS ?= 4
 HEAD_FINAL_NETLIST := $(SIGNOFF_FULL)/lae_head/layout/final.v
 TOP_FINAL_NETLIST := $(SIGNOFF_FULL)/lae_top/layout/final.v
@@ -73,13 +73,28 @@ flat-timing-eco:
 	$(MAKE) --no-print-directory flat-timing FLAT_REVISION=eco
 
 # SIGN-OFF
-# Both revisions, every level whole, the head first since the top's run reads
-# the head's, then the project's own checks on the same layouts. All of them
-# run, and the target fails if any failed. The top is made by a make of its
-# own, since make picks the head's views when it reads the makefiles; the
-# changed revision is made from the base's routed databases (flow/eco.mk),
-# and its hand-off views last (flow/views.mk).
+# Both revisions, every level whole, then the project's own checks on the
+# same layouts. All of them run, and the target fails if any failed. The top
+# is made by a make of its own, since make picks the head's views when it
+# reads the makefiles; the changed revision is made from the base's routed
+# databases (flow/eco.mk), and its hand-off views last (flow/views.mk).
+# The full runs go two at a time, the heads of both revisions first, since a
+# top's run reads its head's; the project's checks three at a time. Each
+# prints its output when it ends (make -O).
 SIGNOFF_RUNS := lae_head lae_top lae_head_eco lae_top_eco
+PROJECT_CHECKS := scan-shift-head-final scan-shift-top scan-shift-head-eco scan-shift-top-eco four-state \
+	rtl-freeze flat-timing flat-timing-eco slvt-share check-targets-final
+
+.PHONY: $(SIGNOFF_RUNS:%=signoff-full-%) scan-shift-head-final check-targets-final
+
+$(SIGNOFF_RUNS:%=signoff-full-%): signoff-full-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_FULL)/$*
+
+scan-shift-head-final:
+	$(MAKE) --no-print-directory scan-shift-head SCAN_HEAD_NETLIST=$(HEAD_FINAL_NETLIST)
+
+check-targets-final:
+	$(MAKE) --no-print-directory check-targets HEAD_EARLY_DB=$(HEAD_BUILD)/6_final.odb
 
 signoff:
 	$(MAKE) --no-print-directory final-head views-head
@@ -87,19 +102,9 @@ signoff:
 	$(MAKE) --no-print-directory final-head-eco views-head-eco eco-designs
 	$(MAKE) --no-print-directory final-top-eco
 	@status=0; \
-	for level in $(SIGNOFF_RUNS); do \
-		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_FULL)/$$level || status=1; \
-	done; \
-	$(MAKE) --no-print-directory scan-shift-head SCAN_HEAD_NETLIST=$(HEAD_FINAL_NETLIST) || status=1; \
-	$(MAKE) --no-print-directory scan-shift-top || status=1; \
-	$(MAKE) --no-print-directory scan-shift-head-eco || status=1; \
-	$(MAKE) --no-print-directory scan-shift-top-eco || status=1; \
-	$(MAKE) --no-print-directory four-state || status=1; \
-	$(MAKE) --no-print-directory rtl-freeze || status=1; \
-	$(MAKE) --no-print-directory flat-timing || status=1; \
-	$(MAKE) --no-print-directory flat-timing-eco || status=1; \
-	$(MAKE) --no-print-directory slvt-share || status=1; \
-	$(MAKE) --no-print-directory check-targets HEAD_EARLY_DB=$(HEAD_BUILD)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 -O signoff-full-lae_head signoff-full-lae_head_eco || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 -O signoff-full-lae_top signoff-full-lae_top_eco || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 -O $(PROJECT_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
