@@ -2,7 +2,6 @@
 # What the sign-off command does not judge: the scan chains, unknown control
 # outputs after reset, and timing across the hierarchy.
 SIGNOFF_FULL := $(BUILD)/signoff_full
-SIGNOFF_FULL_JOBS ?= 7
 SCRIPT_THREADS ?= 4
 HEAD_FINAL_NETLIST := $(SIGNOFF_FULL)/lae_head/layout/final.v
 TOP_FINAL_NETLIST := $(SIGNOFF_FULL)/lae_top/layout/final.v
@@ -74,21 +73,51 @@ flat-timing-eco:
 
 # SIGN-OFF
 # Both revisions, every level whole, then the project's own checks on the
-# same layouts. All of them run, and the target fails if any failed. The top
-# is made by a make of its own, since make picks the head's views when it
-# reads the makefiles; the changed revision is made from the base's routed
-# databases (flow/eco.mk), and its hand-off views last (flow/views.mk).
-# The full runs go two at a time, the heads of both revisions first, since a
-# top's run reads its head's; the project's checks three at a time. Each
-# prints its output when it ends (make -O).
+# same layouts. All of them run, and the target fails if any failed. Each
+# level is made by a make of its own, one after the other (their stamps are
+# shared), and since make picks the head's views when it reads the
+# makefiles; the changed revision is made from the base's routed databases
+# and the patched RTL's synthesis (flow/eco.mk, eco/eco.mk), and the hand-off
+# views last (flow/views.mk). A full run starts as soon as its level is
+# made, beside the builds that it does not read: the heads' runs while the
+# top is made, each top's run after its head's, which it reads. The heads'
+# runs take 4 jobs each beside the top's 7 threads, the tops' runs 7 each.
+# The project's checks run three at a time. Each prints its output when it
+# ends (make -O).
 SIGNOFF_RUNS := lae_head lae_top lae_head_eco lae_top_eco
+SIGNOFF_HEAD_JOBS ?= 4
+SIGNOFF_TOP_JOBS ?= 7
 PROJECT_CHECKS := scan-shift-head-final scan-shift-top scan-shift-head-eco scan-shift-top-eco four-state \
 	rtl-freeze flat-timing flat-timing-eco slvt-share check-targets-final
 
-.PHONY: $(SIGNOFF_RUNS:%=signoff-full-%) scan-shift-head-final check-targets-final
+.PHONY: signoff-built-head signoff-built-head-eco signoff-built-top signoff-built-top-eco signoff-full-runs \
+	$(SIGNOFF_RUNS:%=signoff-full-%) scan-shift-head-final check-targets-final
 
-$(SIGNOFF_RUNS:%=signoff-full-%): signoff-full-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_FULL)/$*
+signoff-built-head:
+	$(MAKE) --no-print-directory -j 1 final-head views-head
+
+signoff-built-head-eco: signoff-built-head
+	$(MAKE) --no-print-directory -j 1 final-head-eco views-head-eco eco-designs eco-synth-head
+
+signoff-built-top: signoff-built-head-eco
+	$(MAKE) --no-print-directory -j 1 final-top
+
+signoff-built-top-eco: signoff-built-top
+	$(MAKE) --no-print-directory -j 1 final-top-eco
+
+signoff-full-lae_head: signoff-built-head-eco
+	$(SIGNOFF) run signoff/lae_head.toml -j $(SIGNOFF_HEAD_JOBS) --out $(SIGNOFF_FULL)/lae_head
+
+signoff-full-lae_head_eco: signoff-built-head-eco
+	$(SIGNOFF) run signoff/lae_head_eco.toml -j $(SIGNOFF_HEAD_JOBS) --out $(SIGNOFF_FULL)/lae_head_eco
+
+signoff-full-lae_top: signoff-built-top signoff-full-lae_head
+	$(SIGNOFF) run signoff/lae_top.toml -j $(SIGNOFF_TOP_JOBS) --out $(SIGNOFF_FULL)/lae_top
+
+signoff-full-lae_top_eco: signoff-built-top-eco signoff-full-lae_head_eco
+	$(SIGNOFF) run signoff/lae_top_eco.toml -j $(SIGNOFF_TOP_JOBS) --out $(SIGNOFF_FULL)/lae_top_eco
+
+signoff-full-runs: $(SIGNOFF_RUNS:%=signoff-full-%)
 
 scan-shift-head-final:
 	$(MAKE) --no-print-directory scan-shift-head SCAN_HEAD_NETLIST=$(HEAD_FINAL_NETLIST)
@@ -97,13 +126,8 @@ check-targets-final:
 	$(MAKE) --no-print-directory check-targets HEAD_EARLY_DB=$(HEAD_BUILD)/6_final.odb
 
 signoff:
-	$(MAKE) --no-print-directory final-head views-head
-	$(MAKE) --no-print-directory final-top
-	$(MAKE) --no-print-directory final-head-eco views-head-eco eco-designs
-	$(MAKE) --no-print-directory final-top-eco
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j 2 -O signoff-full-lae_head signoff-full-lae_head_eco || status=1; \
-	$(MAKE) --no-print-directory -k -j 2 -O signoff-full-lae_top signoff-full-lae_top_eco || status=1; \
+	$(MAKE) --no-print-directory -k -j 4 -O signoff-full-runs || status=1; \
 	$(MAKE) --no-print-directory -k -j 3 -O $(PROJECT_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
