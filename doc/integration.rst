@@ -265,7 +265,7 @@ Inside the top, the tree must reach each head's ``clk`` pin earlier than the spi
 
 The top's tree is balanced to the SS figure. On the top rebuilt from placement on the signed-off head (run record *Head and top closure*, commit 3d3cd76), the tree reached the heads' ``clk`` pins at 517.2 to 519.6 ps at SS and the core registers at a mean of 856.5 ps, 3.6 ps off the head's 341.7 ps (placement estimate). On that top's detailed route, read with the sign-off's SPEF one corner at a time, the core registers' mean was 798.6 ps at SS and 507.7 ps at FF, and the heads' pins 523.9 to 545.4 ps and 374.3 to 392.6 ps. The heads' port registers then stand 67 to 88 ps (SS) and 77 to 95 ps (FF) after the core registers, which costs hold at the heads' inputs (-37.7 ps at FF before the final rounds). The top's final step therefore begins with a round that sets the register tree's root against the heads' branch on the extracted wires: on that top it chose 55 ps at FF, the best worst hold across the boundary (+14.6 ps into the heads, +15.8 ps out of them, both corners, before repair), and inserted four BUFx4 stages (54.5 ps at FF). An integrator who builds a different top should read the heads' ``clk`` arrivals and the core registers' mean on extracted wires, not on the tree's estimate. On the signed-off top (run record *Head and top closure*, section *Top: the timing and repeaters rounds, and the full run*, commit e25955c; the flow's report on its extraction), the heads' ``clk`` pins are reached at 543.2 to 564.7 ps at SS and 389.5 to 407.8 ps at FF, and the core registers at a mean of 934.0 ps and 590.0 ps.
 
-For the chip, the top's port budgets count from the register nearest the mean clock arrival of each clock inside the top (the reference register in the views' SDCs). The chip's registers on those paths must be clocked at about the same arrival. On the signed-off top (sign-off's full run, commit e25955c) the mean arrival that the budgets count from was 877.4 ps at SS, 673.3 ps at TT and 555.5 ps at FF after ``clk`` (pt_clk 571.8, 454.7 and 387.6 ps; ring_clk 131.9, 100.0 and 81.8 ps). A flat timing run of both levels takes that mean over the heads' registers too, which moves it earlier by about 34 ps at SS and turns the output ``in_tready``'s +12.7 ps into -21.1 ps (run record *Head and top closure*, section *Flat timing*); the budgets here are the top's, as sign-off reads them.
+For the chip, the top's port budgets count from the register nearest the mean clock arrival of each clock inside the top (the reference register in the views' SDCs). The chip's registers on those paths must be clocked at about the same arrival. On the top of release 1.0 (sign-off's full run in the release run, commit cb2fd59) the mean arrival that the budgets count from was 852.5 ps at SS, 654.9 ps at TT and 541.0 ps at FF after ``clk`` (pt_clk 571.2, 454.2 and 387.1 ps; ring_clk 131.9, 100.0 and 81.8 ps). A flat timing run of both levels (``make flat-timing``) takes the same reference, the mean over the top's own registers, and prints the mean over both levels beside it, which the heads' 64,000 registers dominate: 842.5 ps at SS in the release, and 845.1 ps against the top's 877.4 ps on the top of commit e25955c, where counted from it the output ``in_tready``'s +12.7 ps read -21.1 ps (run records *Head and top closure*, section *Flat timing*, and *Release 1.0*, section *The flat run's port reference*). The budgets here are the top's, as sign-off reads them.
 
 Resets
 ------
@@ -362,7 +362,7 @@ The budgets are those of the constraints (``flow/constraints``). Each counts fro
 
 Every input of the top is driven by ``BUFx2_ASAP7_75t_R`` in the constraints, and every port but the clocks is loaded with 4 fF, the pass-through pins with 10 fF.
 
-Every port of the head has 45% of the period outside it for setup, 562.5 ps in ``func`` and 4.5 ns in ``shift``, since the spine registers that drive and sample the head stand next to its pins. In the head's own constraints its inputs are driven by ``BUFx2_ASAP7_75t_R`` and its outputs loaded with 4 fF. Its timing models are written without any driving cell, because the top's own wires and buffers drive the pins. Instead every input pin carries a slew limit of 320 ps and every output pin a load limit of 46.08 fF, the largest slew and load in the standard cells' delay tables, so that the top's timing flags a pin driven outside the model's tables.
+Every port of the head has 45% of the period outside it for setup, 562.5 ps in ``func`` and 4.5 ns in ``shift``, since the spine registers that drive and sample the head stand next to its pins. In the head's own constraints its inputs are driven by ``BUFx2_ASAP7_75t_R`` and its outputs loaded with 4 fF. Its timing models are written without any driving cell, because the top's own wires and buffers drive the pins. They are written from the head's constraints, 5% on-chip variation included, so every arc holds the late derate already and each output has one arc, the late one. A top timed with them derates them again with its own constraints; for hold, the early derate of the head instances must then be 0.95 / 1.05 = 0.904, or paths out of a head read about 20 ps better at SS than they are. The top's constraints do so in ``flow/constraints/lae_top.views.sdc``, read after each mode's SDC; its hand-off SDCs include it. The late side stays derated twice, 5% pessimistic. Instead every input pin carries a slew limit of 320 ps and every output pin a load limit of 46.08 fF, the largest slew and load in the standard cells' delay tables, so that the top's timing flags a pin driven outside the model's tables.
 
 Scan and test mode
 ------------------
@@ -402,7 +402,7 @@ Base and ECO revisions
 
 Both revisions are handed off with the same set of views. They differ in one function: in the ECO revision a start-of-segment token-layer also forces the decayed term to zero in every lane, so the layer restarts from the value-key product, where the base clears only the output accumulator (*kakinada-lae specification*, sections Attention and ECO frame). Software that relies on the flag must know which revision it runs on.
 
-The change is made from the base head's routed database. Its pins, SRAM placement, clock tree and power grid do not move, so the head's abstract stays the base's and the top's floorplan holds. At most 300 cells are added or moved in a head. The new flip-flops join the scan chains that pass by, so those head chains, and the top chains through them, grow by the new flip-flops. In the signed-off change-order head (run *Head and top closure*, commit 32b822e) the stage added 169 cells and moved none, and the two flag registers joined chain 3, which has 1,002 flip-flops; the other seven chains keep 1,000. Its abstract equals the base's, and its timing models differ from the base's by the new paths only (port-register latency within 0.1 ps, table above). The top's timing with the changed heads comes from ``make final-top-eco``: on the signed-off top (run *Head and top closure*, commit e25955c) it reads the same slack as the base, setup +3.5 ps and hold +9.3 ps at SS, hold +5.9 ps at FF, and the top's chain 3 holds 8,901 flip-flops (16 more). ``build/views/eco/`` holds the views once ``make views`` has run.
+The change is made from the base head's routed database. Its pins, SRAM placement, clock tree and power grid do not move, so the head's abstract stays the base's and the top's floorplan holds. At most 300 cells are added or moved in a head. The new flip-flops join the scan chains that pass by, so those head chains, and the top chains through them, grow by the new flip-flops. In the signed-off change-order head (run *Head and top closure*, commit 32b822e) the stage added 169 cells and moved none, and the two flag registers joined chain 3, which has 1,002 flip-flops; the other seven chains keep 1,000. Its abstract equals the base's, and its timing models differ from the base's by the new paths only (port-register latency within 0.1 ps, table above). The top's timing with the changed heads comes from ``make final-top-eco``: on the top of release 1.0 (run *Release 1.0*, commit cb2fd59) it reads the same slack as the base, setup +3.6 ps and hold +14.7 ps at SS, hold +8.2 ps at FF, and the top's chain 3 holds 8,901 flip-flops (16 more). ``build/views/eco/`` holds the views once ``make views`` has run.
 
 What the figures rest on
 ------------------------

@@ -353,7 +353,7 @@ The spine carries the broadcast eastward (about 276 wires), the reduction westwa
 
 The top's grid has M1 and M2 rails and M5 straps where the top has rows. M6 straps (0.288 um at 5.4 um) and M7 straps (0.288 um at 5.4 um) cross the whole die, heads included, and the M7 straps are the top's supply pins. Each head's M5 straps join the M6 straps where they cross. Most of a head's supply current enters its straps near the head's centre row, so one more M6 pair is centred on each head row's centre line. The grid takes 112 of the spine's 751 M6 tracks. The drop estimate gives 0.69% on VDD and 0.74% on VSS against the top's 1% (run record *Top supply grid for the head with 21 strap pairs*).
 
-The top's clock tree reaches each head's ``clk`` pin earlier than the spine registers by the head's port-register latency at SS, read from the comment of the head's timing view. Both ends of every boundary path are next to the pins, so the top balances its registers against the head's port registers rather than against the head's whole tree, and a head register clocked late would fail hold at FF. The tree's builder balances gated branches against free ones coarsely, so a trim adds delay ahead of early leaves and clock gates, and a clock gate whose registers arrive more than 16 ps after the registers' mean takes its clock one tree level higher. Each constant has a tie cell beside each of its loads. The tree's balance reads its placement estimate, which does not show the balance as routed: on the rebuilt top the core registers came 64 ps earlier at SS on extracted wires than on the estimate, while the heads' branch kept to it. The final step's first round therefore reads the extracted wires before any change, finds the delay at the register tree's root that gives the best worst hold across the heads' boundary at SS and FF (by scaling the root cell's delay with timing derates, in 5 ps steps), and inserts that delay as BUFx4 stages at the root. Every core register moves by the same amount, so no path inside the core changes. The tree's nets are routed first with the builder's double-spacing rules; those rules come off before that round's route, and the clock wires keep the spacing that they were drawn with. The second round repairs slew, setup and hold on the extracted wires at 5 ps margins, and the third puts a repeater halfway along each two-pin net whose load stands within 5% of the slew limit, and on a net of more pins a buffer of their own for the loads that lie 20 um or more beyond the rest (on the signed-off top: the scan enables of two far clock gates). The views' single arc from ``clk`` to a head's output is the late one, so the top reads hold on paths out of the heads about 17 ps better at SS than a flat timing run of both levels does; the top keeps no margin of its own for that (run record *Head and top closure*, section *Flat timing*).
+The top's clock tree reaches each head's ``clk`` pin earlier than the spine registers by the head's port-register latency at SS, read from the comment of the head's timing view. Both ends of every boundary path are next to the pins, so the top balances its registers against the head's port registers rather than against the head's whole tree, and a head register clocked late would fail hold at FF. The tree's builder balances gated branches against free ones coarsely, so a trim adds delay ahead of early leaves and clock gates, and a clock gate whose registers arrive more than 16 ps after the registers' mean takes its clock one tree level higher. Each constant has a tie cell beside each of its loads. The tree's balance reads its placement estimate, which does not show the balance as routed: on the rebuilt top the core registers came 64 ps earlier at SS on extracted wires than on the estimate, while the heads' branch kept to it. The final step's first round therefore reads the extracted wires before any change, finds the delay at the register tree's root that gives the best worst hold across the heads' boundary at SS and FF (by scaling the root cell's delay with timing derates, in 5 ps steps), and inserts that delay as BUFx4 stages at the root. Every core register moves by the same amount, so no path inside the core changes. The tree's nets are routed first with the builder's double-spacing rules; those rules come off before that round's route, and the clock wires keep the spacing that they were drawn with. The second round repairs slew, setup and hold on the extracted wires at 5 ps margins, and hold into the heads with 10 ps more uncertainty on their clock pins, since the views read that hold about 9 ps better at FF than flat timing does, and the third puts a repeater halfway along each two-pin net whose load stands within 5% of the slew limit, and on a net of more pins a buffer of their own for the loads that lie 20 um or more beyond the rest (on the signed-off top: the scan enables of two far clock gates). The heads' timing models are written from the head's own constraints, so every arc already holds the head's 5% late derate, and a model has one arc from ``clk`` to each output, the late one. Wherever the top is timed with the models (its final rounds, its stage reports, sign-off and the hand-off SDCs), the top's constraints are followed by ``flow/constraints/lae_top.views.sdc``, which sets the early cell derate of the eight head instances to 0.904 (0.95 / 1.05, rounded down): an early arc out of a head is then the head's nominal delay times 0.95, as in a flat timing run of both levels, while the late side keeps both derates and is 5% pessimistic. Without it the top read hold on paths out of the heads about 17 to 20 ps better at SS than flat timing did (run records *Head and top closure*, section *Flat timing*, and *Release 1.0*, section *The views' derate*). The placement, tree and route of the top ran before that file existed, so the final rounds are the first to see it.
 
 Budgets
 -------

@@ -490,3 +490,47 @@ One row a run that decided something. Setup figures are at SS with 5% OCV and th
      - 0 in routing; 0 in the deck
      - die 312,158
      - head_top_closure.rst
+   * - flat timing with the top's own port reference, on the top of e25955c
+     - both levels
+     - e8d9e55
+     - ``make flat-timing`` (func) on the full runs of e25955c; the reference over the top's registers (877.4 ps at SS, as sign-off), the earlier one over both levels (845.1 ps) printed beside it
+     - +3.5 SS (in_tready's -21.1 gone)
+     - 0
+     - -6.9 SS (unchanged), +4.9 FF
+     - 0
+     - not read
+     - not read
+     - release.rst
+   * - top final rounds with the views' early derate (release clone)
+     - top
+     - e8d9e55
+     - ``make final-top``: balance (3 BUFx4, 41.3 ps at FF), timing, repeaters; flat probe on the flow's netlist and SPEF: hold -1.3 ps at FF at ``u_head5/cmd_flags[0]``, +7.95 ps through the view
+     - +3.3 SS (extracted)
+     - 0
+     - +14.7 SS, +7.9 FF (extracted, views derated)
+     - 0
+     - 0 after each round's route
+     - die 312,158
+     - release.rst
+   * - first release run
+     - both levels, both revisions
+     - a71c704
+     - ``make signoff`` in the release clone: ``SIGNOFF PASS lae_head``, ``SIGNOFF FAIL lae_head_eco`` (the patched RTL's synthesis was not made by the target); stopped for the next change
+     - as signed off
+     - 0
+     - as signed off
+     - 0
+     - 0
+     - as signed off
+     - release.rst
+   * - release 1.0
+     - both levels, both revisions
+     - cb2fd59
+     - ``make signoff`` in the release clone, every stage to GDS and views, the four full runs and the project checks; the changed top's full run killed by the out-of-memory killer and run again alone
+     - +3.6 SS top, +180.4 SS head (extracted)
+     - 0
+     - +14.7 SS, +8.2 FF top; +4.9 FF head (extracted); flat +15.9 SS, +4.9 FF
+     - 0
+     - 0 in routing, 0 in the deck
+     - die 312,158
+     - release.rst

@@ -81,12 +81,13 @@ flat-timing-eco:
 # views last (flow/views.mk). A full run starts as soon as its level is
 # made, beside the builds that it does not read: the heads' runs while the
 # top is made, each top's run after its head's, which it reads. The heads'
-# runs take 4 jobs each beside the top's 7 threads, the tops' runs 7 each.
+# runs take 4 jobs each beside the top's 7 threads, the tops' runs 8 each,
+# one after the other.
 # The project's checks run three at a time. Each prints its output when it
 # ends (make -O).
 SIGNOFF_RUNS := lae_head lae_top lae_head_eco lae_top_eco
 SIGNOFF_HEAD_JOBS ?= 4
-SIGNOFF_TOP_JOBS ?= 7
+SIGNOFF_TOP_JOBS ?= 8
 PROJECT_CHECKS := scan-shift-head-final scan-shift-top scan-shift-head-eco scan-shift-top-eco four-state \
 	rtl-freeze flat-timing flat-timing-eco slvt-share check-targets-final
 
@@ -114,7 +115,9 @@ signoff-full-lae_head_eco: signoff-built-head-eco
 signoff-full-lae_top: signoff-built-top signoff-full-lae_head
 	$(SIGNOFF) run signoff/lae_top.toml -j $(SIGNOFF_TOP_JOBS) --out $(SIGNOFF_FULL)/lae_top
 
-signoff-full-lae_top_eco: signoff-built-top-eco signoff-full-lae_head_eco
+# After the base top's run too: two tops' runs together reach about 40 GB
+# at their peaks, and the release run's changed top was killed for memory.
+signoff-full-lae_top_eco: signoff-built-top-eco signoff-full-lae_head_eco signoff-full-lae_top
 	$(SIGNOFF) run signoff/lae_top_eco.toml -j $(SIGNOFF_TOP_JOBS) --out $(SIGNOFF_FULL)/lae_top_eco
 
 signoff-full-runs: $(SIGNOFF_RUNS:%=signoff-full-%)
