@@ -98,3 +98,9 @@ The project checks (three at a time, from 04:49; the changed revision's, which r
     TARGETS PASS
 
 The flat runs took their port reference from the top's registers: for ``clk`` 852.5 ps at SS and 541.0 ps at FF over the top's 7,081 registers, against 842.5 and 565.0 ps over both levels' 71,145. In the flat reports the worst hold at FF, +4.9 ps, lies inside a head, as on the signed-off head alone (+4.9 ps at FF); the worst hold across the boundary is no longer the worst.
+
+Last, ``make views`` wrote both revisions' hand-off views (05:20 to 05:30): GDS, the head's abstract and three Liberty views, the netlists, SPEF for SS, TT and FF, and each mode's SDC, the top's with the heads' early derate (``set_timing_derate -cell_delay -early 0.9040`` on each head). The make ended at 05:30 with ``make: *** [scripts/scripts.mk:129: signoff] Error 1``, whose only cause in its log is the killed run above (``make[1]: *** [scripts/scripts.mk:118: signoff-full-lae_top_eco] Killed``).
+
+Release 1.0 is commit cb2fd59, with the changed top's run made as described. The commits after it change the records, the README, the notes and the sign-off graph's order of the tops' runs, and no flow script, constraint or RTL.
+
+CI (``.ci/run`` on a clean clone at commit e746f3d, empty HOME) passed in 13 min 22 s.
