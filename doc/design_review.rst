@@ -145,8 +145,8 @@ The plan was reviewed twice before design work, on the requirements and the plan
    * - T6
      - An acknowledge and the core's reset can reach the ring side in the same ring cycle, and the interface did not say which rule applies.
      - minor
-     - The acknowledge wins: an access acknowledged no later than the reset gets its response. The core's read-data register has no reset.
-     - Run ``resets`` (core reset swept over every cycle of an access).
+     - The acknowledge wins: an access acknowledged no later than the reset gets its response. The core's read-data register has no reset and is not loaded while the core is in reset, so that response carries the value read.
+     - Run ``resets`` (core reset swept over every core cycle of a write, and of a read of a register that holds a value other than its reset value, whose normal response must carry that value).
    * - T7
      - If the ring reset cleared the ring-side copy of the core's reset to "out of reset", a request right after a ring reset could be accepted while the core is in reset.
      - minor

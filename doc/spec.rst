@@ -62,7 +62,7 @@ In ``shift`` every clock runs at 10 ns with ``scan_en`` and ``test_mode`` at 1. 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- Ring to core: the ring side holds address, write flag and write data stable and raises a request. The core synchronizes the request in two stages, performs the access and raises an acknowledge with the read data held. The ring side synchronizes the acknowledge, takes the read data, and drops the request. The core drops the acknowledge when it sees the request low. Data are qualified by the synchronized request or acknowledge.
+- Ring to core: the ring side holds address, write flag and write data stable and raises a request. The core synchronizes the request in two stages, performs the access and raises an acknowledge with the read data held; the read-data register is not loaded while the core is in reset, so an access acknowledged before a core reset is answered with the value read. The ring side synchronizes the acknowledge, takes the read data, and drops the request. The core drops the acknowledge when it sees the request low. Data are qualified by the synchronized request or acknowledge.
 - Core reset into the ring domain: the core's synchronized reset passes through a two-stage synchronizer clocked by ``ring_clk``. The synchronizer has no reset, so a ring reset never shows the core as out of reset while it is not.
 - ``rst_n`` and ``ring_rst_n``: each passes through a two-stage synchronizer of its own domain, both at assertion and at release.
 - The pass-through bus has no crossing. Its data and its valid bit stay in ``pt_clk``.

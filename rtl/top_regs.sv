@@ -62,15 +62,16 @@ module top_regs (
     endcase
   end
 
+  // The read data have no reset and are not loaded while the core is in
+  // reset: the reset takes the acknowledge down while the request is still
+  // high, and the ring side may be taking the data read before it.
   lae_clock_gate u_read_gate (
     .clk       (clk),
-    .enable    (access),
+    .enable    (access && rst_n),
     .scan_en   (scan_en),
     .gated_clk (read_clk)
   );
 
-  // The read data have no reset, because the ring side may still be sampling
-  // them while a core reset takes the acknowledge down.
   always_ff @(posedge read_clk) begin
     core_rdata <= read_value;
   end

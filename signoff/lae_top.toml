@@ -151,9 +151,14 @@ reason = "Address, write flag and write data stay unchanged while the request is
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.core_rdata"]
-reason = "Read data are loaded before the acknowledge rises and held until the request falls, and the ring side takes them only when it sees the synchronized acknowledge."
+reason = "Read data are loaded at the core edge at which the acknowledge rises, never while the core is in reset, and held until the next access, which starts only after the request has fallen; the ring side takes them only when it sees the synchronized acknowledge, before it lowers the request."
 
 # FAULTS
+[[fault]]
+name = "read_data_loaded_in_reset"
+patch = "tests/faults/read_data_in_reset.patch"
+fails = "bench"
+
 [[fault]]
 name = "out_tlast_without_reset"
 patch = "tests/faults/four_state_reset.patch"

@@ -174,4 +174,4 @@ reason = "Address, write flag and write data stay unchanged while the request is
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.core_rdata"]
-reason = "Read data are loaded before the acknowledge rises and held until the request falls, and the ring side takes them only when it sees the synchronized acknowledge."
+reason = "Read data are loaded at the core edge at which the acknowledge rises, never while the core is in reset, and held until the next access, which starts only after the request has fallen; the ring side takes them only when it sees the synchronized acknowledge, before it lowers the request."

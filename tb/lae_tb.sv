@@ -807,6 +807,10 @@ module lae_tb;
     int          returned;
     logic [31:0] value;
     logic [31:0] answer;
+    logic [31:0] held;
+    int          across;
+    realtime     fall_time;
+    realtime     sent_time;
     bit          done;
 
     // both resets from random traffic
@@ -881,6 +885,51 @@ module lae_tb;
       ring.check_register(6'd1);
     end
     note($sformatf("reset sweep: %0d writes answered, %0d returned", answered, returned));
+
+    // core reset in each core cycle of a register read from the ring, the
+    // register holding a value other than its reset value: a normal response
+    // carries the value read, also when the reset falls before it is sent
+    answered = 0;
+    returned = 0;
+    across = 0;
+    for (int position = 0; position < 40; position += sweep_step) begin
+      ring.wait_idle();
+      held = ($urandom & 32'h001F_FFFF) | 32'h0000_0100;
+      ring.write_register(6'd1, held);
+      ring.check_register(6'd1);
+      done = 1'b0;
+      fork
+        begin
+          ring.access(1'b0, 6'd1, 32'h0, outcome, answer);
+          sent_time = ring.last_event - ring_period;
+          done = 1'b1;
+        end
+      join_none
+      @(ring.request_sent);
+      while ($realtime < ring.sample_time)
+        @(posedge clk);
+      repeat (position) @(posedge clk);
+      #(0.37 * clk_period);
+      fall_time = $realtime;
+      core_reset(RESET_CYCLES);
+      wait (done);
+      if (outcome == ring.RESPONSE) begin
+        answered++;
+        if (fall_time < sent_time)
+          across++;
+        if (answer !== held)
+          fail($sformatf("read cut at core cycle %0d answered %08h, value read %08h",
+                         position, answer, held));
+      end else if (outcome == ring.RETURNED) begin
+        returned++;
+      end else begin
+        fail($sformatf("read cut at core cycle %0d neither answered nor returned", position));
+      end
+    end
+    note($sformatf("read sweep: %0d reads answered, %0d of them after the reset fell, %0d returned",
+                   answered, across, returned));
+    if (across == 0 || returned == 0)
+      fail("read sweep missed the window between the core's acknowledge and its sampling");
     check_packets();
   endtask
 
