@@ -270,7 +270,7 @@ For the chip, the top's port budgets count from the register nearest the mean cl
 Resets
 ------
 
-Both resets are active low and asynchronous at the pins. The clock of the domain must run while its reset is low.
+Both resets are active low and asynchronous at the pins. The clock of the domain must run while its reset is low. Each clock may run slower than rated. ``ring_rst_n`` must reset every stop of the ring: a ring reset drops an access in progress without a response, so a requesting stop that is not reset with it waits for ever.
 
 .. list-table::
    :header-rows: 1
@@ -279,7 +279,7 @@ Both resets are active low and asynchronous at the pins. The clock of the domain
      - Minimum low time
      - Path
    * - ``rst_n``
-     - 64 ``clk`` cycles
+     - 64 ``clk`` cycles, or 11 ``clk`` plus 6 ``ring_clk`` cycles where longer
      - Two-stage synchronizer at the west end, then registered once a spine column and once in each head
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles

@@ -3,7 +3,7 @@ Interface of kakinada-lae
 
 This note gives what is seen at the ports and registers of ``lae_top`` and of its head partition ``lae_head``. It is written so that a testbench can be built from it without the RTL. Number formats, the state schedule and the convolution loop order are in the specification (*kakinada-lae specification*), which this note does not repeat.
 
-All three clocks are asynchronous to each other. Every port belongs to exactly one clock, given in the tables. Bit 0 is the least significant bit of every field, and element ``n`` of a vector of bytes sits in bits ``[8n+7:8n]``.
+All three clocks are asynchronous to each other, and each may run slower than its rated period. Every port belongs to exactly one clock, given in the tables. Bit 0 is the least significant bit of every field, and element ``n`` of a vector of bytes sits in bits ``[8n+7:8n]``.
 
 Top ports
 ---------
@@ -118,7 +118,7 @@ Header beat:
      - count
      - WEIGHT, TABLE: number of words a head, minus one
 
-Header bits not listed are ignored.
+Header bits that the kind does not use are ignored.
 
 Payload by kind:
 
@@ -139,7 +139,7 @@ Payload by kind:
      - As TILE, one 64-bit weight word a head a beat, written to ``address + w``
    * - TABLE
      - 2 (count + 1)
-     - As TILE, the low 32 bits of each 64-bit slice are one decay table entry, written to ``address + w``
+     - As TILE, the low 32 bits of each 64-bit slice are one decay table entry, written to ``address + w``; the high 32 bits of each slice are ignored
 
 Addresses of WEIGHT and TABLE wrap at 256.
 
@@ -152,7 +152,7 @@ The ingress holds a header in its input register, with ``in_tready`` low, until 
 - TILE waits until every head has a free activation memory (two a head).
 - WEIGHT and TABLE wait until every head has both vector sets and both activation memories free, which means that no token-layer or tile is queued or running anywhere.
 
-A header that waits holds back all later packets, so the order of work is the order of packets. Once a packet has started, its payload beats are accepted one a cycle.
+A header that waits holds back all later packets, so the order of work is the order of packets. ``in_tready`` is high from the cycle after the heads take the header from the input register until the beat with ``in_tlast`` is accepted, so payload beats are accepted one a cycle.
 
 Ordering rules for the user:
 
@@ -204,18 +204,18 @@ The ring carries one 48-bit packet a ``ring_clk`` cycle with a valid bit. This s
      - Register address
    * - ``[31:0]``
      - data
-     - Write data, read data, or the written data in an acknowledge
+     - Write data in a write request; ignored in a read request. Read data in a read response. A write acknowledge returns the request's data unchanged, with no bit masked, also for read-only and unused addresses.
 
 Every ring cycle the stop copies ``ring_in_valid`` and ``ring_in_data`` to its outputs, one cycle later, with these exceptions, which apply only while the ring domain is out of reset:
 
-1. A request (type 0 or 1) for stop 5 is accepted when the stop is idle and the core is out of reset as seen by the ring domain. The stop then sends an empty slot (``ring_out_valid`` low) in its place.
+1. A request (type 0 or 1) for stop 5 is accepted when the stop is idle and the core is out of reset as seen by the ring domain. The stop then sends an empty slot (``ring_out_valid`` low) in its place. The stop is idle when it holds no access or response and has seen the acknowledge of its last access low again: at the rated clocks a second request 1 to 5 ``ring_clk`` cycles behind the first is passed on, and one 6 or more cycles behind it is served. After a ring reset the stop is idle once the acknowledge is low.
 2. When the access has completed, the response is sent in the first empty input slot: destination is the request's source, source is 5, type is 2 or 3, address as requested, data as above.
 3. A request for stop 5 that arrives while the stop is busy, or while the core is in reset, is passed on unchanged.
 4. If the core enters reset while an accepted request is in progress, the access is abandoned and the original request is passed on unchanged in the first empty input slot, as in rule 3. A write may or may not have been done in that case, and the register file is reset anyway. An access whose acknowledge reaches the ring side no later than the core's reset gets its normal response (rule 2).
 
 A packet of type 2 or 3 is always passed on. Packets are never reordered except by rules 1, 2 and 4. During a ring reset every packet is passed on unchanged.
 
-A request takes about eight ``ring_clk`` cycles from acceptance to response (two synchronizers each way and the core's access).
+At the rated clocks, with an empty input slot, the response leaves 4 to 5 ``ring_clk`` cycles after the request is accepted (two synchronizers each way and the core's access).
 
 Registers
 ---------
@@ -265,7 +265,7 @@ Resets
      - Minimum low time
      - What it resets
    * - ``rst_n``
-     - 64 ``clk`` cycles
+     - 64 ``clk`` cycles, or 11 ``clk`` plus 6 ``ring_clk`` cycles where longer
      - Everything in the core domain: ingress, heads (not the SRAM contents), reduction, requantizer, egress, registers, and the core side of the ring handshake
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles

@@ -78,7 +78,7 @@ The core reset reaches the heads as a registered synchronous reset: the synchron
 - the ring domain seeing the core in reset, which takes up to 3 ``ring_clk`` cycles, or 24 ``clk`` cycles, before the ring side abandons an access;
 - the ring side's request then falling before the core leaves reset, so that the core does not start a new access on a stale request, another 3 ``ring_clk`` cycles.
 
-This gives 59 ``clk`` cycles, rounded up to 64.
+This gives 11 ``clk`` cycles plus 6 ``ring_clk`` cycles, 59 ``clk`` cycles at the rated periods, rounded up to 64. Each clock may run slower than rated; ``rst_n`` must then stay low for 11 ``clk`` cycles plus 6 ``ring_clk`` cycles where that is longer than 64 ``clk`` cycles.
 
 The ring reset's minimum length is 4 ``ring_clk`` cycles: 2 for its synchronizer and 2 for the stop's control to clear. The ring side then waits for the acknowledge to be low before it raises a new request, so no core cycles need to be covered.
 
@@ -118,7 +118,7 @@ Decay memory entry for layer l and row i, at address 32 l + i:
    * - ``[15:8]``
      - row scale r
    * - ``[31:16]``
-     - not used, written as zero
+     - not used, ignored
 
 State memory and bank alternation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -197,7 +197,7 @@ Lanes and multipliers
      - S'[i][j] q[j]
      - a[p][k] w[k][3cg+2]
 
-Between a token-layer and a tile, in either order, the sequencer waits until the lanes' pipeline is empty, because the two modes use the second 16x8 multiplier in different stages. A token-layer after a tile also waits until the last pass's partials are in the holding register, so that they leave the head ahead of its outputs. The partials reach the holding register 5 cycles after the tile's last read, and the token-layer reads its first group 2 cycles later, 7 cycles after the tile's last read. With ``out_tready`` high, a round queued behind a tile that started on idle heads therefore sends its first egress beat exactly 125 cycles after the tile's last egress beat (run record *Open verification items*).
+Between a token-layer and a tile, in either order, the sequencer waits until the lanes' pipeline is empty, because the two modes use the second 16x8 multiplier in different stages. A token-layer after a tile also waits until the last pass's partials are in the holding register, so that they leave the head ahead of its outputs. The partials reach the holding register 5 cycles after the tile's last read, and the token-layer reads its first group 2 cycles later, 7 cycles after the tile's last read. With ``out_tready`` high, a round queued behind a tile that started on idle heads therefore sends its first egress beat exactly 125 cycles after the tile's last egress beat for K_h of at least 22, and min(135, 147 - K_h) cycles for smaller tiles (run record *Open verification items*).
 
 ``LANES`` is a parameter of the lane array and must be 8. The sequencer stops elaboration for any other value, because with fewer lanes a macro word straddles two lane cycles and the write-back cannot come at an odd latency.
 
@@ -369,7 +369,7 @@ Budgets
 Throughput
 ----------
 
-A token-layer takes 128 cycles, and back-to-back token-layers leave a gap of 0, so a round of all eight heads takes 128 cycles. Its ingress traffic is 8 TOKEN packets of 4 beats, 32 cycles. A tile keeps all 192 multipliers busy for 3 K_h cycles, while the next one loads in 2 K_h + 1 cycles, for K_h of at least 15 (see Convolution). The testbench's sustained workload prints ``FIGURE token_layer_cycles`` (steady state, at most 128) and ``FIGURE conv_macs_per_cycle`` (steady state with K_h = 128, at least 192). Its run on case ``rates`` prints ``FIGURE conv_macs_per_cycle_khN`` for K_h = 15, 14, 11 and 10, each at least the rate given in Convolution, and ``FIGURE tile_to_round_cycles``, which must be exactly 125.
+A token-layer takes 128 cycles, and back-to-back token-layers leave a gap of 0, so a round of all eight heads takes 128 cycles. Its ingress traffic is 8 TOKEN packets of 4 beats, 32 cycles. A tile keeps all 192 multipliers busy for 3 K_h cycles, while the next one loads in 2 K_h + 1 cycles, for K_h of at least 15 (see Convolution). The testbench's sustained workload prints ``FIGURE token_layer_cycles`` (steady state, at most 128) and ``FIGURE conv_macs_per_cycle`` (steady state with K_h = 128, at least 192). Its run on case ``rates`` prints ``FIGURE conv_macs_per_cycle_khN`` for K_h = 15, 14, 11 and 10, each at least the rate given in Convolution, and ``FIGURE tile_to_round_cycles``, measured behind a tile of K_h = 32, which must be exactly 125.
 
 ECO frame
 ---------
