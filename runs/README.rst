@@ -534,3 +534,36 @@ One row a run that decided something. Setup figures are at SS with 5% OCV and th
      - 0 in routing, 0 in the deck
      - die 312,158
      - release.rst
+   * - read data across a core reset
+     - top
+     - 6358d72
+     - RTL simulation: ``+test=resets`` with a core reset swept across a ring read; fails on release 1.0's RTL (16 of 40 and 4 of 10 reads answered with the reset value), passes on 6358d72
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - read_reset.rst
+   * - head rebuilt on an empty build folder
+     - head, both revisions
+     - 6358d72
+     - synthesis to views in 2 h 55 min, the change order's stage; ``SIGNOFF PASS lae_head``, ``SIGNOFF PASS lae_head_eco``
+     - +180.4 SS (extracted)
+     - 0
+     - +15.9 SS, +4.9 FF (extracted)
+     - 0
+     - 7 after the route, 0 after the final rounds
+     - as signed off
+     - read_reset.rst
+   * - top on the current RTL
+     - top
+     - 6358d72
+     - placement, tree, global route and repair; detailed route running when recorded
+     - -3.4 (global route estimate)
+     - -7.4
+     - +19.1 (estimate, both corners)
+     - 0
+     - -
+     - -
+     - read_reset.rst

@@ -1,7 +1,7 @@
 RTL freeze
 ==========
 
-The RTL is frozen as both levels' first full sign-off runs were built from it (records *Head to GDS and its first full sign-off run* and *Top on the head's final views, and its first full sign-off run with the heads' layout*). Its last change is commit eb78a22 (the state-memory assertion of ``head_sequencer``); every file under ``rtl/`` is as it stands there.
+The RTL is frozen as both levels' first full sign-off runs were built from it (records *Head to GDS and its first full sign-off run* and *Top on the head's final views, and its first full sign-off run with the heads' layout*). Its last change is commit 6358d72 (``top_regs``: the read-data register is not loaded while the core is in reset, for the failing bench case of record *Read data across a core reset*); before it, commit eb78a22 (the state-memory assertion of ``head_sequencer``). Every file under ``rtl/`` is as it stands at 6358d72.
 
 - ``signoff/rtl_freeze.sha256`` lists the SHA-256 of each of the 20 RTL files. ``make rtl-freeze-list`` writes it (commit 13e22b0).
 - ``make rtl-freeze`` fails when a listed file has changed, or when a file has been added to or removed from ``rtl/``. It runs in CI (``make ci``) and in ``make signoff``. In a scratch copy of the tree it failed on a comment appended to ``rtl/top_ring.sv``::
