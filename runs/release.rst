@@ -104,3 +104,8 @@ Last, ``make views`` wrote both revisions' hand-off views (05:20 to 05:30): GDS,
 Release 1.0 is commit cb2fd59, with the changed top's run made as described. The commits after it change the records, the README, the notes and the sign-off graph's order of the tops' runs, and no flow script, constraint or RTL.
 
 CI (``.ci/run`` on a clean clone at commit e746f3d, empty HOME) passed in 13 min 22 s.
+
+Probe: why the views read hold into a head better
+-------------------------------------------------
+
+28 December, on the head rebuilt at commit 6358d72 (record *Read data across a core reset*), identical in its figures to the signed-off head. The fast view's checks at the head's inputs are scalar: ``cmd_flags[0]`` has ``hold_rising`` 131.79 ps (rise) and 135.97 ps (fall), with no table on the data pin's or the clock pin's slew. ``views.tcl`` writes them in a session whose SDC sets no input transition, so the clock reaches ``clk`` as an ideal edge. An OpenROAD session read the head as ``views.tcl`` reads it: ``6_final.odb``, ``6_final.spef``, the fast corner, and the view's SDC with source latency 0. In it, the clock arrival at ``u_ingress/command_flags[0]``'s register was 206.44 ps. With ``set_input_transition 45`` on ``clk`` (about the slew at the heads' clock pins in the top) it was 214.59 ps. The same session with ``build/signoff_full/lae_head/parasitics/FF.spef`` gave the same 206.44 ps. So a view written with an ideal clock edge places the head's registers about 8 ps earlier than the top's clock does, which matches the 8.8 ps by which the views read hold into a head better than flat timing. The same would make the clock-to-output arcs about 8 ps early, which is pessimistic for hold out of a head and optimistic for setup. This was a probe: no view was written with a clock slew, and the top was not timed on one.
