@@ -762,30 +762,18 @@ module lae_tb;
     int          outcome;
     int          outcomes [4];
     logic [31:0] value;
-    bit          done;
+    realtime     fall_time;
+    realtime     sent_time;
     outcomes = '{0, 0, 0, 0};
     ring.load_percent = 60;
     start_case(case_name == "" ? "basic" : case_name);
     wait_mid_traffic(0);
     for (int position = 0; position < 10; position++) begin
       ring.wait_idle();
-      done = 1'b0;
-      fork
-        begin
-          if (position % 2 == 0)
-            ring.access(1'b0, 6'd0, 32'h0, outcome, value);
-          else
-            ring.access(1'b1, 6'd1, ring.model[1], outcome, value);
-          done = 1'b1;
-        end
-      join_none
-      @(ring.request_sent);
-      while ($realtime < ring.sample_time)
-        @(posedge ring_clk);
-      repeat (position) @(posedge ring_clk);
-      #(0.3 * ring_period);
-      ring_reset(RING_RESET_CYCLES);
-      wait (done);
+      if (position % 2 == 0)
+        access_cut(1'b1, 1'b0, 6'd0, 32'h0, position, outcome, value, fall_time, sent_time);
+      else
+        access_cut(1'b1, 1'b1, 6'd1, ring.model[1], position, outcome, value, fall_time, sent_time);
       outcomes[outcome]++;
       ring.check_register(6'd0);
       ring.write_register(6'd1, ring.model[1]);
@@ -800,6 +788,49 @@ module lae_tb;
     check_packets();
   endtask
 
+  task automatic reset_clock_edge(input bit ring_side);
+    if (ring_side)
+      @(posedge ring_clk);
+    else
+      @(posedge clk);
+  endtask
+
+  // A ring access with a reset that falls `position` cycles of its own
+  // clock after the stop accepts the request: the ring reset if `ring_side`,
+  // else the core reset. Returns when the access has ended, with the reset's
+  // fall and the time its response was sent.
+  task automatic access_cut(input bit ring_side, input bit write, input logic [5:0] address,
+                            input logic [31:0] data, input int position,
+                            output int outcome, output logic [31:0] answer,
+                            output realtime fall_time, output realtime sent_time);
+    bit          done;
+    int          result;
+    logic [31:0] value;
+    realtime     sent;
+    done = 1'b0;
+    fork
+      begin
+        ring.access(write, address, data, result, value);
+        sent = ring.last_event - ring_period;
+        done = 1'b1;
+      end
+    join_none
+    @(ring.request_sent);
+    while ($realtime < ring.sample_time)
+      reset_clock_edge(ring_side);
+    repeat (position) reset_clock_edge(ring_side);
+    #(ring_side ? 0.3 * ring_period : 0.37 * clk_period);
+    fall_time = $realtime;
+    if (ring_side)
+      ring_reset(RING_RESET_CYCLES);
+    else
+      core_reset(RESET_CYCLES);
+    wait (done);
+    outcome = result;
+    answer = value;
+    sent_time = sent;
+  endtask
+
   task automatic test_resets();
     int          outcome;
     int          order;
@@ -811,7 +842,6 @@ module lae_tb;
     int          across;
     realtime     fall_time;
     realtime     sent_time;
-    bit          done;
 
     // both resets from random traffic
     in_gap_percent = 20;
@@ -860,20 +890,7 @@ module lae_tb;
     for (int position = 0; position < 80; position += sweep_step) begin
       ring.wait_idle();
       value = $urandom & 32'h001F_FFFF;
-      done = 1'b0;
-      fork
-        begin
-          ring.access(1'b1, 6'd1, value, outcome, answer);
-          done = 1'b1;
-        end
-      join_none
-      @(ring.request_sent);
-      while ($realtime < ring.sample_time)
-        @(posedge clk);
-      repeat (position) @(posedge clk);
-      #(0.37 * clk_period);
-      core_reset(RESET_CYCLES);
-      wait (done);
+      access_cut(1'b0, 1'b1, 6'd1, value, position, outcome, answer, fall_time, sent_time);
       if (outcome == ring.RESPONSE)
         answered++;
       else if (outcome == ring.RETURNED)
@@ -897,22 +914,7 @@ module lae_tb;
       held = ($urandom & 32'h001F_FFFF) | 32'h0000_0100;
       ring.write_register(6'd1, held);
       ring.check_register(6'd1);
-      done = 1'b0;
-      fork
-        begin
-          ring.access(1'b0, 6'd1, 32'h0, outcome, answer);
-          sent_time = ring.last_event - ring_period;
-          done = 1'b1;
-        end
-      join_none
-      @(ring.request_sent);
-      while ($realtime < ring.sample_time)
-        @(posedge clk);
-      repeat (position) @(posedge clk);
-      #(0.37 * clk_period);
-      fall_time = $realtime;
-      core_reset(RESET_CYCLES);
-      wait (done);
+      access_cut(1'b0, 1'b0, 6'd1, 32'h0, position, outcome, answer, fall_time, sent_time);
       if (outcome == ring.RESPONSE) begin
         answered++;
         if (fall_time < sent_time)
