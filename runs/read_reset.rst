@@ -51,3 +51,5 @@ The change reaches the top's synthesis, so ``make`` builds the top of both revis
 - The detailed route started at 22:05. It was still running when this record was written, and the top has no routed database on the current RTL yet.
 
 Not done on the current RTL: the top's detailed route, DRC repair and three final rounds, its GDS, and ``make final-top-eco``. Also not done: the full runs of ``lae_top`` and ``lae_top_eco``, flat timing, scan shift of both tops, and ``make views``. Until they pass, ``signoff/pending`` lists both tops as open. A clean build does not fit one working session on this machine. The head takes about 3 h to its views. The top, which reads those views from its placement on, takes about 5.5 h more to its GDS, and each top's full run takes about an hour after that. A build can only resume from its saved stages where the build folder survives between sessions.
+
+CI (``.ci/run`` on a clean clone at commit ea27b25, empty HOME) passed in 22 min 8 s.
