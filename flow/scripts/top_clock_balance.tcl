@@ -84,6 +84,116 @@ proc register_root_cells {} {
   return $roots
 }
 
+# WHERE THE STAGES GO
+# The final round takes up the wires of every net that crosses a new cell
+# (route_final.tcl), and those nets are routed again whole. On the top of
+# commit 6358d72 the first root (wire6421) stood in u_requant, under long
+# M2 runs: beside it the three stages took up six nets, among them
+# u_requant/_11580_ (eleven pins over 106 um) and net3219 (96 um), and the
+# route of the round then stopped at the same 34 shorts along those two
+# nets in every iteration and in every repair round (run record *Read data
+# across a core reset*). The stages therefore go into the run of fill
+# within 15 um of the root that the fewest signal nets cross on M1 and M2,
+# the nearest first among equals; the legalizer puts them into that run,
+# since the other cells are locked and fill is taken out first.
+proc stage_location {root count report} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set width [[[$block getDataBase] findMaster BUFx4_ASAP7_75t_L] getWidth]
+  set need [expr {$width * $count}]
+  lassign [$root getLocation] rx ry
+  set reach [expr {15 * $dbu}]
+  # Runs of fill in each row within reach, from the fill cells' outlines.
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {abs([$box xMin] - $rx) > $reach || abs([$box yMin] - $ry) > $reach} {
+      continue
+    }
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+  }
+  set runs {}
+  dict for {y cells} $rows {
+    set start -1
+    set end -1
+    foreach cell [lsort -integer -index 0 $cells] {
+      lassign $cell x1 x2 y2
+      if {$x1 != $end} {
+        if {$start >= 0 && $end - $start >= $need} {
+          lappend runs [list $start $y [expr {$start + $need}] $top]
+        }
+        set start $x1
+      }
+      set end $x2
+      set top $y2
+    }
+    if {$start >= 0 && $end - $start >= $need} {
+      lappend runs [list $start $y [expr {$start + $need}] $top]
+    }
+  }
+  if {![llength $runs]} {
+    error "clock balance: no run of fill for $count stages within 15 um of [$root getName]"
+  }
+  # The nets crossing each run, in one pass over the wires.
+  set window [list [expr {$rx - $reach - $need}] [expr {$ry - $reach}] [expr {$rx + $reach + $need}] [expr {$ry + $reach + $dbu}]]
+  lassign $window wx1 wy1 wx2 wy2
+  set crossing [lrepeat [llength $runs] 0]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set pshape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set hits {}
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $pshape]} {
+        lassign [wire_layer_box $pshape] layer x1 y1 x2 y2
+        if {$layer ni {M1 M2} || $x2 <= $wx1 || $x1 >= $wx2 || $y2 <= $wy1 || $y1 >= $wy2} {
+          continue
+        }
+        set i 0
+        foreach run $runs {
+          lassign $run bx1 by1 bx2 by2
+          if {$x2 > $bx1 && $x1 < $bx2 && $y2 > $by1 && $y1 < $by2} {
+            dict set hits $i 1
+          }
+          incr i
+        }
+      }
+    }
+    foreach i [dict keys $hits] {
+      lset crossing $i [expr {[lindex $crossing $i] + 1}]
+    }
+  }
+  set best {}
+  set i 0
+  foreach run $runs {
+    lassign $run bx1 by1
+    set distance [expr {abs($bx1 - $rx) + abs($by1 - $ry)}]
+    set key [list [lindex $crossing $i] $distance $bx1 $by1]
+    if {$best eq {} || [lindex $key 0] < [lindex $best 0]
+        || ([lindex $key 0] == [lindex $best 0] && $distance < [lindex $best 1])} {
+      set best $key
+    }
+    incr i
+  }
+  lassign $best count_crossing distance bx by
+  set location [list [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]]
+  puts $report [format "stage location: %.3f %.3f um, %d nets cross it on M1 and M2, %.2f um from %s; %d runs of fill within reach, %s" \
+    {*}$location $count_crossing [expr {$distance / double($dbu)}] [$root getName] [llength $runs] \
+    "fewest crossing [tcl::mathfunc::min {*}$crossing], most [tcl::mathfunc::max {*}$crossing]"]
+  return $location
+}
+
 proc pin_arrival_min {pin} {
   return [get_property [get_pins $pin] arrival_min_rise]
 }
@@ -133,11 +243,12 @@ proc balance_head_clock {report_dir} {
   puts $report [format "chosen: %d ps at the fast corner, worst boundary hold %.1f ps" $best_trial $best_slack]
 
   # STAGES
-  # Inserted at the roots' inputs, beside the first root. With several
+  # Inserted at the roots' inputs, near the first root, in the free run of
+  # row that the fewest routed nets cross (stage_location). With several
   # roots, one chain drives them all.
   set loads [lmap root $roots {$root findITerm A}]
   set first_root [lindex $roots 0]
-  set location [lmap v [lrange [$first_root getLocation] 0 1] {expr {$v / double([$block getDbUnitsPerMicron])}}]
+  set location [stage_location $first_root [expr {int(ceil($best_trial / 14.0)) + 1}] $report]
   set chain 0.0
   set stage_delay 0.0
   set stages 0
