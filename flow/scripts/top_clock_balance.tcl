@@ -86,16 +86,22 @@ proc register_root_cells {} {
 
 # WHERE THE STAGES GO
 # The final round takes up the wires of every net that crosses a new cell
-# (route_final.tcl), and those nets are routed again whole. On the top of
-# commit 6358d72 the first root (wire6421) stood in u_requant, under long
-# M2 runs: beside it the three stages took up six nets, among them
-# u_requant/_11580_ (eleven pins over 106 um) and net3219 (96 um), and the
-# route of the round then stopped at the same 34 shorts along those two
-# nets in every iteration and in every repair round (run record *Read data
-# across a core reset*). The stages therefore go into the run of fill
-# within 15 um of the root that the fewest signal nets cross on M1 and M2,
-# the nearest first among equals; the legalizer puts them into that run,
-# since the other cells are locked and fill is taken out first.
+# and of every net whose pins change (route_final.tcl), and those nets are
+# routed again whole, the clock root's net among them (from the clk port
+# buffer at the die's west edge, 138 um). On the top of commit 6358d72 the
+# first root (wire6421) stands in u_requant under long M2 runs (run record
+# *Read data across a core reset*):
+# - beside the root, the stages took up u_requant/_11580_ (eleven pins over
+#   106 um) and net3219 (96 um), and the round's route stopped at the same
+#   34 shorts along those two nets in every iteration and repair round;
+# - in the run of fill that no net crosses, 4.6 um below the root, the root
+#   net's new route ran in the port buffer's row band, where M4 and M6 were
+#   full, and stopped at 34 violations, 32 of them on that net.
+# The stages therefore go into a run of fill in the root's own row or the
+# rows next to it, within 15 um, where the nets that cross it on M1 and M2
+# span the least (sum of their pins' half perimeters), the nearest first
+# among equals. The legalizer puts them into that run, since the other
+# cells are locked and fill is taken out first.
 proc stage_location {root count report} {
   global block
   set dbu [$block getDbUnitsPerMicron]
@@ -103,6 +109,7 @@ proc stage_location {root count report} {
   set need [expr {$width * $count}]
   lassign [$root getLocation] rx ry
   set reach [expr {15 * $dbu}]
+  set row [[$root getMaster] getHeight]
   # Runs of fill in each row within reach, from the fill cells' outlines.
   set rows {}
   foreach inst [$block getInsts] {
@@ -110,7 +117,7 @@ proc stage_location {root count report} {
       continue
     }
     set box [$inst getBBox]
-    if {abs([$box xMin] - $rx) > $reach || abs([$box yMin] - $ry) > $reach} {
+    if {abs([$box xMin] - $rx) > $reach || abs([$box yMin] - $ry) > $row} {
       continue
     }
     dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
@@ -135,12 +142,12 @@ proc stage_location {root count report} {
     }
   }
   if {![llength $runs]} {
-    error "clock balance: no run of fill for $count stages within 15 um of [$root getName]"
+    error "clock balance: no run of fill for $count stages within 15 um of [$root getName] in its row or the rows next to it"
   }
   # The nets crossing each run, in one pass over the wires.
-  set window [list [expr {$rx - $reach - $need}] [expr {$ry - $reach}] [expr {$rx + $reach + $need}] [expr {$ry + $reach + $dbu}]]
+  set window [list [expr {$rx - $reach - $need}] [expr {$ry - 2 * $row}] [expr {$rx + $reach + $need}] [expr {$ry + 3 * $row}]]
   lassign $window wx1 wy1 wx2 wy2
-  set crossing [lrepeat [llength $runs] 0]
+  set crossing [lrepeat [llength $runs] {}]
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set pshape [odb::dbWirePathShape]
@@ -171,7 +178,7 @@ proc stage_location {root count report} {
       }
     }
     foreach i [dict keys $hits] {
-      lset crossing $i [expr {[lindex $crossing $i] + 1}]
+      lset crossing $i [concat [lindex $crossing $i] [list $net]]
     }
   }
   set best {}
@@ -179,19 +186,46 @@ proc stage_location {root count report} {
   foreach run $runs {
     lassign $run bx1 by1
     set distance [expr {abs($bx1 - $rx) + abs($by1 - $ry)}]
-    set key [list [lindex $crossing $i] $distance $bx1 $by1]
-    if {$best eq {} || [lindex $key 0] < [lindex $best 0]
-        || ([lindex $key 0] == [lindex $best 0] && $distance < [lindex $best 1])} {
+    set span 0
+    foreach net [lindex $crossing $i] {
+      set span [expr {$span + [pin_span $net]}]
+    }
+    set key [list $span $distance $bx1 $by1 [lindex $crossing $i]]
+    if {$best eq {} || $span < [lindex $best 0] || ($span == [lindex $best 0] && $distance < [lindex $best 1])} {
       set best $key
     }
     incr i
   }
-  lassign $best count_crossing distance bx by
+  lassign $best span distance bx by nets
   set location [list [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]]
-  puts $report [format "stage location: %.3f %.3f um, %d nets cross it on M1 and M2, %.2f um from %s; %d runs of fill within reach, %s" \
-    {*}$location $count_crossing [expr {$distance / double($dbu)}] [$root getName] [llength $runs] \
-    "fewest crossing [tcl::mathfunc::min {*}$crossing], most [tcl::mathfunc::max {*}$crossing]"]
+  puts $report [format "stage location: %.3f %.3f um, %.2f um from %s, in one of %d runs of fill; crossed on M1 and M2 by %d nets spanning %.1f um: %s" \
+    {*}$location [expr {$distance / double($dbu)}] [$root getName] [llength $runs] [llength $nets] [expr {$span / double($dbu)}] \
+    [lmap net $nets {$net getName}]]
   return $location
+}
+
+# Half the perimeter of the box round a net's pins, in database units.
+proc pin_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
 proc pin_arrival_min {pin} {
