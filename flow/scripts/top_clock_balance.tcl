@@ -204,6 +204,82 @@ proc stage_location {root count report} {
   return $location
 }
 
+# THE ROOT NET'S CORRIDOR
+# The root's net (clk_root6405 on the top of commit 6358d72, from the clk
+# port buffer at x = 2.4 um to the root, 138 um) changes pins when the
+# stages go in, so the incremental global route routes it again. Its new
+# guides ran in the port buffer's gcell row (y = 149 to 153 um), where M6
+# and M4 were full with other nets' long runs (net3582, u_passthru/net5246),
+# and the round's route stopped at 34 and 37 violations, 26 to 32 of them
+# shorts of that net along those runs; its routed wires ran on M6 at
+# y = 156.0 and 156.4 um, in the gcell row of the root (run record *Read
+# data across a core reset*). Its guides from before the change are
+# therefore put back after the global route, and each guide at the root's
+# input pin is stretched to cover the first stage's input pin too. The final
+# rounds' script (route_final.tcl) is shared with the head, so the round's
+# global_route command is wrapped here, in the file that only the balance
+# round reads, rather than changed there.
+proc keep_root_guides {net pin} {
+  set ::balance_root_net $net
+  lassign [$pin getAvgXY] found x y
+  set ::balance_root_pin [list $x $y]
+  set ::balance_root_guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via [$guide getViaLayer]
+    lappend ::balance_root_guides [list [$guide getLayer] [expr {$via eq "NULL" ? [$guide getLayer] : $via}] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+  }
+}
+
+if {[info commands ::balance_global_route] eq ""} {
+  rename ::global_route ::balance_global_route
+  proc ::global_route {args} {
+    ::balance_global_route {*}$args
+    if {"-end_incremental" in $args && [info exists ::balance_root_net]} {
+      restore_root_guides
+    }
+  }
+}
+
+proc restore_root_guides {} {
+  set net $::balance_root_net
+  set stage_pin {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match clock_balance_* [[$iterm getInst] getName]]} {
+      set stage_pin $iterm
+    }
+  }
+  if {$stage_pin eq {}} {
+    error "clock balance: no stage on the root's net [$net getName]"
+  }
+  lassign [$stage_pin getAvgXY] found sx sy
+  lassign $::balance_root_pin rx ry
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  set stretched 0
+  foreach record $::balance_root_guides {
+    lassign $record layer via x1 y1 x2 y2 congested
+    if {$rx >= $x1 && $rx <= $x2 && $ry >= $y1 && $ry <= $y2} {
+      set x1 [expr {min($x1, $x1 + $sx - $rx)}]
+      set x2 [expr {max($x2, $x2 + $sx - $rx)}]
+      set y1 [expr {min($y1, $y1 + $sy - $ry)}]
+      set y2 [expr {max($y2, $y2 + $sy - $ry)}]
+      incr stretched
+    }
+    set box [odb::Rect]
+    $box init $x1 $y1 $x2 $y2
+    odb::dbGuide_create $net $layer $via $box $congested
+  }
+  if {!$stretched} {
+    error "clock balance: no guide of [$net getName] at the root's input pin"
+  }
+  puts [format "clock balance: %d guides of %s put back, %d of them stretched by %.2f, %.2f um to the stage's pin" \
+    [llength $::balance_root_guides] [$net getName] $stretched \
+    [expr {($sx - $rx) / 1000.0}] [expr {($sy - $ry) / 1000.0}]]
+}
+
 # Half the perimeter of the box round a net's pins, in database units.
 proc pin_span {net} {
   set xs {}
@@ -282,6 +358,7 @@ proc balance_head_clock {report_dir} {
   # roots, one chain drives them all.
   set loads [lmap root $roots {$root findITerm A}]
   set first_root [lindex $roots 0]
+  keep_root_guides [[$first_root findITerm A] getNet] [$first_root findITerm A]
   set location [stage_location $first_root [expr {int(ceil($best_trial / 14.0)) + 1}] $report]
   set chain 0.0
   set stage_delay 0.0
