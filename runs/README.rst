@@ -559,11 +559,55 @@ One row a run that decided something. Setup figures are at SS with 5% OCV and th
    * - top on the current RTL
      - top
      - 6358d72
-     - placement, tree, global route and repair; detailed route running when recorded
-     - -3.4 (global route estimate)
+     - placement, tree, global route and repair, detailed route (00:37 to 02:20 after a restart from the saved global route)
+     - -3.4 (global route estimate); -48.45 extracted, both corners loaded
      - -7.4
-     - +19.1 (estimate, both corners)
+     - +19.1 (estimate, both corners); -26.41 extracted
      - 0
+     - 0 after 7 iterations
      - -
+     - read_reset.rst
+   * - top balance round, stages beside the root
+     - top
+     - 8c22120
+     - first final round: 40 ps chosen, 3 BUFx4 (41.2 ps at FF); six crossing nets taken up; route stuck at 34 violations on two long nets, also after two repair rounds; stopped
+     - -
+     - -
+     - +11.0 FF (boundary, derate trial)
+     - -
+     - 34
+     - -
+     - read_reset.rst
+   * - top balance round, stages in a run that no net crosses
+     - top
+     - b5038af
+     - first final round, stages 4.6 um below the root; the root's net routed again in the port buffer's row band; route stuck at 34 violations (32 on that net); stopped
+     - -
+     - -
+     - -
+     - -
+     - 34
+     - -
+     - read_reset.rst
+   * - top balance round, stages in the root's row band
+     - top
+     - dfe5e11
+     - first final round, stages 4.97 um from the root, three short nets crossing; the root's net again in the port buffer's row band; route stuck at 37 violations (26 on that net); stopped
+     - -
+     - -
+     - -
+     - -
+     - 37
+     - -
+     - read_reset.rst
+   * - top balance round, root net's guides kept
+     - top
+     - ee74360
+     - first final round as above, the root net's old guides put back; 105 violations after the route's first iteration, 65 at 30% of its second; running when the session ended
+     - -
+     - -
+     - -
+     - -
+     - 105 (iteration 1)
      - -
      - read_reset.rst

@@ -48,8 +48,29 @@ The change reaches the top's synthesis, so ``make`` builds the top of both revis
 - Placement: setup +20.5 ps on the estimate, SLVT 1,693 of 47,787 cells (3.5%).
 - Tree: head insertion delay 341.7 ps at SS, the heads' clk pins at 517.2 to 519.6 ps, core registers at 852.0 ps, 0 delay stages; after repair setup +3.82 ps, hold +7.84 ps.
 - Global route and repair (20:52 to 22:05): no overflow, no congestion marker. Before repair: setup -32.54 ps, hold -10.15 ps. The repair added 91 + 20 buffers and 497 hold buffers. After it, on the estimate with both corners loaded: setup -3.44 ps (TNS -7.4 ps), hold +19.10 ps.
-- The detailed route started at 22:05. It was still running when this record was written, and the top has no routed database on the current RTL yet.
+- The detailed route started at 22:05 and was ended with the session in its second iteration (19,556 violations after the first).
 
-Not done on the current RTL: the top's detailed route, DRC repair and three final rounds, its GDS, and ``make final-top-eco``. Also not done: the full runs of ``lae_top`` and ``lae_top_eco``, flat timing, scan shift of both tops, and ``make views``. Until they pass, ``signoff/pending`` lists both tops as open. A clean build does not fit one working session on this machine. The head takes about 3 h to its views. The top, which reads those views from its placement on, takes about 5.5 h more to its GDS, and each top's full run takes about an hour after that. A build can only resume from its saved stages where the build folder survives between sessions.
+Second session: route and the balance round
+-------------------------------------------
 
-CI (``.ci/run`` on a clean clone at commit ea27b25, empty HOME) passed in 22 min 8 s.
+The build folder survived, so ``make final-top`` in the same clone (brought to commit 8c22120 by ``git pull``; only bench, documents, run records and the pending list had changed, so make kept every stage) went on from the saved global route:
+
+- Detailed route, 00:37 to 02:20 (1 h 43 min, 7 threads): 19,556, 3,022, 2,128, 78, 7, 7 and 0 violations after its seven iterations; the DRC repair stage had nothing to do.
+- Balance round (``balance``, first of the three final rounds), on the extracted route: before it, setup -48.45 ps and hold -26.41 ps with both corners loaded. The trials chose 40 ps at FF (worst boundary hold +11.0 ps, against -26.4 ps with none), and three BUFx4 stages gave 41.2 ps, as in release 1.0. Its route did not converge, twice:
+
+  - Stages beside the register tree's root ``wire6421`` (140.94, 156.60 um, inside ``u_requant``), as the script then placed them. The six nets crossing the stages were taken up, among them ``u_requant/_11580_`` (eleven pins over 106 um) and ``net3219`` (96 um). After one DRT-1231 (the SE pin of ``u_ingress/g_column[2].data[180]``, 400 um away, which the round's own remedy cleared), the route stood at 34 violations from its fifth iteration to its sixteenth, and after two repair rounds that took up 697 and 690 nets it met the same 34 at the same places: shorts along those two nets' new M2 runs, one at each pin of another net that they passed. Stopped at 03:42.
+  - Stages in the run of fill that no routed net crosses within 15 um (commit b5038af; 138.51, 152.01 um, 4.6 um below the root). One net crossed the legalized stages. The root's own net, ``clk_root6405`` (from the clk port buffer at x = 2.4 um, 138 um long), is routed again whole in every balance round, and this time its new route ran east in the port buffer's row band (y = 150.2 to 150.4 um, M4 and M6): 32 of the 34 violations that stood from the fifth iteration on were shorts of that net with others along it, the markers 4 um apart at the global route's cell boundaries. Stopped at 04:36, in its first repair round.
+
+  The rounds before the balance had no such trouble, since only short nets were taken up. Commit dfe5e11 therefore keeps the stages in the root's own row or a row next to it, in the run of fill whose crossing nets span the least: 136.24, 156.87 um, 4.97 um from the root, crossed by three nets that span 7.8 um together. The root's net then keeps about its old corridor, as in the first try, where it met one violation.
+
+  The stages then stood 4.97 um from the root, one row up, crossed by three short nets (7.8 um together). The route went 165, 52, 51, 39, 39 and then 37 violations from the sixth iteration to the sixteenth; 26 of the 37 were again shorts of ``clk_root6405`` along y = 150.2 to 150.4 um, at the same places as in the second try. Stopped at 05:31, in its first repair round (586 nets taken up).
+
+  The cause is the root net's global route, not the stages' place. In the routed database before the round (``5_route.odb``) that net runs on M6 at y = 156.0 and 156.4 um, in the gcell row of the root, with guides to match. The balance changes its pins, so the incremental global route routes it again, and its new guides ran in the port buffer's gcell row (y = 149 to 153 um), where ``net3582`` has an M6 run at y = 150.40 um from x = 112.6 to 147.9 um and ``u_passthru/net5246`` one at y = 150.14 to 150.18 um from x = 23.7 to 83.8 um. Every long run of the root net's new wires there lay on a track that another net's run held, and the router, kept to those guides, left the shorts. In the first try the same net met one violation, so its new guides can fall either way.
+
+  Fourth try (commit ee74360): the balance round keeps the root net's guides from before the change and puts them back after the global route, each guide at the root's input pin stretched to cover the first stage's input pin. ``route_final.tcl`` is shared with the head's final step, and a first form that changed it made ``make`` start the head's final rounds again in the clone (05:32 to 05:42, two starts, both stopped before writing a database). They had rewritten the head's ``reports/5_3_final/drc.rpt`` (the timing round's report, read by the next round), removed its ``drc_count.txt`` and extracted ``5_3_final.spef`` again. The report was put back from the router's last iteration report of the 20:17 run (``drc.rpt-16.rpt``, the one violation recorded above), the count line written again, and the stamps of the head's final rounds recomputed from the restored files and dated back, so that make kept the head's databases of 20:17 and 20:28, which neither start had touched. The recomputed stamp of the head's last round has the byte length of the one it replaced; its old content was lost, so equality was not shown. The committed form wraps the round's ``global_route`` in ``top_clock_balance.tcl``, which only the balance round reads.
+
+  On the fourth try (started 05:42; 41 guides put back, 5 of them stretched by -4.32, 0.27 um) the route met the same DRT-1231 on ``u_ingress/g_column[2].data[180]``'s SE pin and restarted, then had 105 violations after its first iteration, against 163 and 165 in the second and third tries, and 65 at 30% of its second, against 116 and 120. It was running at 06:16, when this was written, and ends with the session; its result is not known.
+
+Not done on the current RTL: the balance round's route to no violation, the timing and repeaters rounds, the top's GDS and ``make final-top-eco``; the full runs of ``lae_top`` and ``lae_top_eco``, flat timing, scan shift of both tops, and ``make views``. Until they pass, ``signoff/pending`` lists both tops as open. The clone's build folder holds the top's routed database (``5_route.odb``, 02:20), from which ``make final-top`` starts the final rounds again. A clean build does not fit one working session on this machine: the head takes about 3 h to its views, the top about 5.5 h more to its route, and each top's full run about an hour.
+
+CI (``.ci/run`` on a clean clone, empty HOME) passed at commit ea27b25 in 22 min 8 s, and at commit d560154 in 24 min 43 s beside the top's route. The later commits change the balance round's script, run records, the README and the pending list; CI was not run on them.
