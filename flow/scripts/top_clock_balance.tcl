@@ -11,18 +11,38 @@
 # fast one, and hold into the heads missed by 37.7 ps at the fast corner in
 # 428 endpoints (run record *Head and top closure*).
 #
-# The remedy is the one that the tree's own balance applies: delay stages
-# (BUFx4) at the register tree's root, so that every core register moves
-# by the same amount and no path inside the core changes. How much is read
-# here, on the extracted wires, before any cell changes: the root's cell
-# delay is scaled by timing derates so that it grows by a trial amount at
-# the fast corner, and the trial that gives the best worst hold slack
-# across the heads' boundary (into the heads' pins, and from their clk) at
-# either corner is kept (setup across the boundary is reported beside it).
-# Stages are then inserted one at a time until their
-# delay at the fast corner is within half a stage of that amount. The
-# stages' own nets are not yet extracted, so their delay is read with pin
-# loads only; the next round extracts everything again.
+# The remedy moves every core register by one amount against the heads'
+# clk pins, so that no path inside the core changes: the register tree is
+# delayed above its first branch, the heads' branch is sped up, or both.
+#
+# Delay stages at the register tree's root (BUFx4, three of them for 41 ps
+# at the fast corner) did that on release 1.0's top, but on the top of the
+# current RTL their round's route did not converge in four tries (run record
+# *Read data across a core reset*): the stages change the pins of the clock
+# root's net, which runs 150 um from the clk port buffer at the die's west
+# edge, and of the nets that cross them, so the round routes those nets
+# again whole among wires that stand; with the root net's old guides put
+# back the route still stopped at 13 violations, the same ones in each of
+# three repair rounds.
+#
+# This round therefore changes no pin and no wire: it swaps the threshold
+# voltage of clock buffers in place. ASAP7's R, L and SL variants of a cell
+# have the same outline, pins and routing-layer obstructions and differ only
+# in their implant layer (checked here for each swap, same_geometry), so the
+# routed wires stand as they are and the round needs no route at all. Each
+# step is one level of the clock tree:
+# - the register tree's trunk, the cells from its root down to its first
+#   branch, which every core register's clock passes, swapped to RVT
+#   (slower) one at a time;
+# - then the heads' branch, from the clk port buffer's net to the heads' clk
+#   pins, swapped to SLVT (faster) a whole level at a time, so that the
+#   eight heads move together.
+# After each step the worst hold slack across the heads' boundary (into
+# the heads' pins and from their clk pins, both corners loaded, on the
+# extracted wires) is read, and the steps up to the best of them are kept;
+# the others are swapped back. Setup across the boundary is reported beside
+# it. The timing round after this one repairs what is left with its
+# margins.
 
 # CLOCK RULES
 # The tree's builder gives its nets non-default rules (double spacing). On
@@ -84,305 +104,200 @@ proc register_root_cells {} {
   return $roots
 }
 
-# WHERE THE STAGES GO
-# The final round takes up the wires of every net that crosses a new cell
-# and of every net whose pins change (route_final.tcl), and those nets are
-# routed again whole, the clock root's net among them (from the clk port
-# buffer at the die's west edge, 138 um). On the top of commit 6358d72 the
-# first root (wire6421) stands in u_requant under long M2 runs (run record
-# *Read data across a core reset*):
-# - beside the root, the stages took up u_requant/_11580_ (eleven pins over
-#   106 um) and net3219 (96 um), and the round's route stopped at the same
-#   34 shorts along those two nets in every iteration and repair round;
-# - in the run of fill that no net crosses, 4.6 um below the root, the root
-#   net's new route ran in the port buffer's row band, where M4 and M6 were
-#   full, and stopped at 34 violations, 32 of them on that net.
-# The stages therefore go into a run of fill in the root's own row or the
-# rows next to it, within 15 um, where the nets that cross it on M1 and M2
-# span the least (sum of their pins' half perimeters), the nearest first
-# among equals. The legalizer puts them into that run, since the other
-# cells are locked and fill is taken out first.
-proc stage_location {root count report} {
-  global block
-  set dbu [$block getDbUnitsPerMicron]
-  set width [[[$block getDataBase] findMaster BUFx4_ASAP7_75t_L] getWidth]
-  set need [expr {$width * $count}]
-  lassign [$root getLocation] rx ry
-  set reach [expr {15 * $dbu}]
-  set row [[$root getMaster] getHeight]
-  # Runs of fill in each row within reach, from the fill cells' outlines.
-  set rows {}
-  foreach inst [$block getInsts] {
-    if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+# Cells whose outline, pins and routing-layer shapes are the same, so that
+# one can stand in the other's place under the routed wires.
+proc routing_shapes {shapes} {
+  set found {}
+  foreach shape $shapes {
+    set layer [$shape getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] ni {ROUTING CUT}} {
       continue
     }
-    set box [$inst getBBox]
-    if {abs([$box xMin] - $rx) > $reach || abs([$box yMin] - $ry) > $row} {
-      continue
-    }
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+    lappend found [list [expr {$layer eq "NULL" ? "" : [$layer getName]}] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
   }
-  set runs {}
-  dict for {y cells} $rows {
-    set start -1
-    set end -1
-    foreach cell [lsort -integer -index 0 $cells] {
-      lassign $cell x1 x2 y2
-      if {$x1 != $end} {
-        if {$start >= 0 && $end - $start >= $need} {
-          lappend runs [list $start $y [expr {$start + $need}] $top]
-        }
-        set start $x1
-      }
-      set end $x2
-      set top $y2
-    }
-    if {$start >= 0 && $end - $start >= $need} {
-      lappend runs [list $start $y [expr {$start + $need}] $top]
-    }
-  }
-  if {![llength $runs]} {
-    error "clock balance: no run of fill for $count stages within 15 um of [$root getName] in its row or the rows next to it"
-  }
-  # The nets crossing each run, in one pass over the wires.
-  set window [list [expr {$rx - $reach - $need}] [expr {$ry - 2 * $row}] [expr {$rx + $reach + $need}] [expr {$ry + 3 * $row}]]
-  lassign $window wx1 wy1 wx2 wy2
-  set crossing [lrepeat [llength $runs] {}]
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set pshape [odb::dbWirePathShape]
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    set hits {}
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $pshape]} {
-        lassign [wire_layer_box $pshape] layer x1 y1 x2 y2
-        if {$layer ni {M1 M2} || $x2 <= $wx1 || $x1 >= $wx2 || $y2 <= $wy1 || $y1 >= $wy2} {
-          continue
-        }
-        set i 0
-        foreach run $runs {
-          lassign $run bx1 by1 bx2 by2
-          if {$x2 > $bx1 && $x1 < $bx2 && $y2 > $by1 && $y1 < $by2} {
-            dict set hits $i 1
-          }
-          incr i
-        }
-      }
-    }
-    foreach i [dict keys $hits] {
-      lset crossing $i [concat [lindex $crossing $i] [list $net]]
-    }
-  }
-  set best {}
-  set i 0
-  foreach run $runs {
-    lassign $run bx1 by1
-    set distance [expr {abs($bx1 - $rx) + abs($by1 - $ry)}]
-    set span 0
-    foreach net [lindex $crossing $i] {
-      set span [expr {$span + [pin_span $net]}]
-    }
-    set key [list $span $distance $bx1 $by1 [lindex $crossing $i]]
-    if {$best eq {} || $span < [lindex $best 0] || ($span == [lindex $best 0] && $distance < [lindex $best 1])} {
-      set best $key
-    }
-    incr i
-  }
-  lassign $best span distance bx by nets
-  set location [list [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]]
-  puts $report [format "stage location: %.3f %.3f um, %.2f um from %s, in one of %d runs of fill; crossed on M1 and M2 by %d nets spanning %.1f um: %s" \
-    {*}$location [expr {$distance / double($dbu)}] [$root getName] [llength $runs] [llength $nets] [expr {$span / double($dbu)}] \
-    [lmap net $nets {$net getName}]]
-  return $location
+  return [lsort $found]
 }
 
-# THE ROOT NET'S CORRIDOR
-# The root's net (clk_root6405 on the top of commit 6358d72, from the clk
-# port buffer at x = 2.4 um to the root, 138 um) changes pins when the
-# stages go in, so the incremental global route routes it again. Its new
-# guides ran in the port buffer's gcell row (y = 149 to 153 um), where M6
-# and M4 were full with other nets' long runs (net3582, u_passthru/net5246),
-# and the round's route stopped at 34 and 37 violations, 26 to 32 of them
-# shorts of that net along those runs; its routed wires ran on M6 at
-# y = 156.0 and 156.4 um, in the gcell row of the root (run record *Read
-# data across a core reset*). Its guides from before the change are
-# therefore put back after the global route, and each guide at the root's
-# input pin is stretched to cover the first stage's input pin too. The final
-# rounds' script (route_final.tcl) is shared with the head, so the round's
-# global_route command is wrapped here, in the file that only the balance
-# round reads, rather than changed there.
-proc keep_root_guides {net pin} {
-  set ::balance_root_net $net
-  lassign [$pin getAvgXY] found x y
-  set ::balance_root_pin [list $x $y]
-  set ::balance_root_guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    set via [$guide getViaLayer]
-    lappend ::balance_root_guides [list [$guide getLayer] [expr {$via eq "NULL" ? [$guide getLayer] : $via}] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
-  }
-}
-
-if {[info commands ::balance_global_route] eq ""} {
-  rename ::global_route ::balance_global_route
-  proc ::global_route {args} {
-    ::balance_global_route {*}$args
-    if {"-end_incremental" in $args && [info exists ::balance_root_net]} {
-      restore_root_guides
-    }
-  }
-}
-
-proc restore_root_guides {} {
-  set net $::balance_root_net
-  set stage_pin {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match clock_balance_* [[$iterm getInst] getName]]} {
-      set stage_pin $iterm
-    }
-  }
-  if {$stage_pin eq {}} {
-    error "clock balance: no stage on the root's net [$net getName]"
-  }
-  lassign [$stage_pin getAvgXY] found sx sy
-  lassign $::balance_root_pin rx ry
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
-  }
-  set stretched 0
-  foreach record $::balance_root_guides {
-    lassign $record layer via x1 y1 x2 y2 congested
-    if {$rx >= $x1 && $rx <= $x2 && $ry >= $y1 && $ry <= $y2} {
-      set x1 [expr {min($x1, $x1 + $sx - $rx)}]
-      set x2 [expr {max($x2, $x2 + $sx - $rx)}]
-      set y1 [expr {min($y1, $y1 + $sy - $ry)}]
-      set y2 [expr {max($y2, $y2 + $sy - $ry)}]
-      incr stretched
-    }
-    set box [odb::Rect]
-    $box init $x1 $y1 $x2 $y2
-    odb::dbGuide_create $net $layer $via $box $congested
-  }
-  if {!$stretched} {
-    error "clock balance: no guide of [$net getName] at the root's input pin"
-  }
-  puts [format "clock balance: %d guides of %s put back, %d of them stretched by %.2f, %.2f um to the stage's pin" \
-    [llength $::balance_root_guides] [$net getName] $stretched \
-    [expr {($sx - $rx) / 1000.0}] [expr {($sy - $ry) / 1000.0}]]
-}
-
-# Half the perimeter of the box round a net's pins, in database units.
-proc pin_span {net} {
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if {$found} {
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      set box [$bpin getBBox]
-      lappend xs [$box xMin]
-      lappend ys [$box yMin]
-    }
-  }
-  if {[llength $xs] < 2} {
+proc same_geometry {a b} {
+  if {[$a getWidth] != [$b getWidth] || [$a getHeight] != [$b getHeight]} {
     return 0
   }
-  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[routing_shapes [$a getObstructions]] ne [routing_shapes [$b getObstructions]]} {
+    return 0
+  }
+  set terms_a [lsort [lmap term [$a getMTerms] {$term getName}]]
+  set terms_b [lsort [lmap term [$b getMTerms] {$term getName}]]
+  if {$terms_a ne $terms_b} {
+    return 0
+  }
+  foreach name $terms_a {
+    set pins_a {}
+    foreach mpin [[$a findMTerm $name] getMPins] {
+      lappend pins_a [routing_shapes [$mpin getGeometry]]
+    }
+    set pins_b {}
+    foreach mpin [[$b findMTerm $name] getMPins] {
+      lappend pins_b [routing_shapes [$mpin getGeometry]]
+    }
+    if {[lsort $pins_a] ne [lsort $pins_b]} {
+      return 0
+    }
+  }
+  return 1
 }
 
-proc pin_arrival_min {pin} {
-  return [get_property [get_pins $pin] arrival_min_rise]
+# The cell's master in the threshold voltage given (R, L or SL), or "" where
+# the library has none or it is the cell's own.
+proc vt_master {inst vt} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_(SL|L|R)$} $name "_ASAP7_75t_$vt" other] || $other eq $name} {
+    return ""
+  }
+  set master [[ord::get_db] findMaster $other]
+  if {$master eq "NULL"} {
+    return ""
+  }
+  if {![same_geometry [$inst getMaster] $master]} {
+    error "clock balance: $other differs from $name in outline, pins or routing shapes"
+  }
+  return $master
+}
+
+# Swaps the cells given to the threshold voltage given; returns the undo
+# list of {cell master} pairs.
+proc swap_vt {insts vt} {
+  set undo {}
+  foreach inst $insts {
+    set master [vt_master $inst $vt]
+    if {$master eq ""} {
+      continue
+    }
+    lappend undo [list $inst [[$inst getMaster] getName]]
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[$master getName]] 0]
+  }
+  return $undo
+}
+
+proc undo_swaps {undo} {
+  foreach pair [lreverse $undo] {
+    lassign $pair inst name
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$name] 0]
+  }
+}
+
+# The register tree's trunk: from its root down while a cell's output net
+# has one load, a buffer.
+proc register_trunk {roots} {
+  if {[llength $roots] != 1} {
+    return $roots
+  }
+  set trunk $roots
+  set inst [lindex $roots 0]
+  while {1} {
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      return $trunk
+    }
+    set inst [[lindex $loads 0] getInst]
+    lappend trunk $inst
+  }
+}
+
+# The heads' branch in levels: the buffers from the clk port buffer's net
+# down to the heads' clk pins.
+proc head_branch_levels {} {
+  global block
+  set port_net [[$block findBTerm clk] getNet]
+  set level {}
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    foreach load [[[[$iterm getInst] findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal] && [string match head_clock* [[$load getInst] getName]]} {
+        lappend level [$load getInst]
+      }
+    }
+  }
+  set levels {}
+  while {[llength $level]} {
+    lappend levels $level
+    set next {}
+    foreach inst $level {
+      foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
+          lappend next [$load getInst]
+        }
+      }
+    }
+    set level [lsort -unique $next]
+  }
+  if {![llength $levels]} {
+    error "clock balance: no heads' branch found on the clk port buffer's net"
+  }
+  return $levels
 }
 
 proc balance_head_clock {report_dir} {
   global block
   clear_clock_rules
-  set roots [register_root_cells]
   set report [open $report_dir/clock_balance.txt w]
-  # The fast corner's early delay of each root cell, and the SDC's derates
-  # that stand on it.
-  set early 0.95
-  set late 1.05
-  set delays {}
-  foreach root $roots {
-    set name [$root getName]
-    set delay [expr {([pin_arrival_min $name/Y] - [pin_arrival_min $name/A]) / $early}]
-    if {$delay <= 0} {
-      error "clock balance: root $name has no delay at the fast corner"
-    }
-    lappend delays $delay
+  set steps {}
+  foreach inst [register_trunk [register_root_cells]] {
+    lappend steps [list "register trunk [$inst getName]" R [list $inst]]
   }
-  puts $report "register tree roots: [lmap root $roots {$root getName}]"
-  set best_trial 0
-  set best_slack -1e9
-  for {set trial 0} {$trial <= 120} {incr trial 5} {
-    foreach root $roots delay $delays {
-      set scale [expr {1.0 + $trial / $delay}]
-      set_timing_derate -early -cell_delay -clock [expr {$early * $scale}] [get_cells [$root getName]]
-      set_timing_derate -late -cell_delay -clock [expr {$late * $scale}] [get_cells [$root getName]]
-    }
+  set i 0
+  foreach level [head_branch_levels] {
+    lappend steps [list "heads' branch level $i ([llength $level] cells)" SL $level]
+    incr i
+  }
+  set line {%-44s hold into the heads %6.1f ps, out of them %6.1f ps; setup into %6.1f ps, out of them %6.1f ps}
+  lassign [boundary_hold] into out
+  puts $report [format $line "as routed:" $into $out \
+    [boundary_worst -path_delay max -to [get_pins u_head*/*]] [boundary_worst -path_delay max -from [get_pins u_head*/clk]]]
+  set best_slack [expr {min($into, $out)}]
+  set best_step 0
+  set undos {}
+  set step 0
+  foreach record $steps {
+    lassign $record label vt insts
+    incr step
+    lappend undos [swap_vt $insts $vt]
     lassign [boundary_hold] into out
-    set worst [expr {min($into, $out)}]
-    set setup_into [boundary_worst -path_delay max -to [get_pins u_head*/*]]
-    set setup_out [boundary_worst -path_delay max -from [get_pins u_head*/clk]]
-    puts $report [format "trial %3d ps at the fast corner: hold into the heads %6.1f ps, out of them %6.1f ps; setup into %6.1f ps, out of them %6.1f ps" \
-      $trial $into $out $setup_into $setup_out]
-    if {$worst > $best_slack + 0.5} {
-      set best_slack $worst
-      set best_trial $trial
+    puts $report [format $line "step $step, $label to $vt:" $into $out \
+      [boundary_worst -path_delay max -to [get_pins u_head*/*]] [boundary_worst -path_delay max -from [get_pins u_head*/clk]]]
+    if {min($into, $out) > $best_slack + 0.5} {
+      set best_slack [expr {min($into, $out)}]
+      set best_step $step
     }
   }
-  foreach root $roots {
-    set_timing_derate -early -cell_delay -clock $early [get_cells [$root getName]]
-    set_timing_derate -late -cell_delay -clock $late [get_cells [$root getName]]
+  # Back to the best step.
+  for {set s [llength $undos]} {$s > $best_step} {incr s -1} {
+    undo_swaps [lindex $undos [expr {$s - 1}]]
   }
-  puts $report [format "chosen: %d ps at the fast corner, worst boundary hold %.1f ps" $best_trial $best_slack]
-
-  # STAGES
-  # Inserted at the roots' inputs, near the first root, in the free run of
-  # row that the fewest routed nets cross (stage_location). With several
-  # roots, one chain drives them all.
-  set loads [lmap root $roots {$root findITerm A}]
-  set first_root [lindex $roots 0]
-  keep_root_guides [[$first_root findITerm A] getNet] [$first_root findITerm A]
-  set location [stage_location $first_root [expr {int(ceil($best_trial / 14.0)) + 1}] $report]
-  set chain 0.0
-  set stage_delay 0.0
-  set stages 0
-  while {$best_trial - $chain > 0.5 * $stage_delay && $stages < 12} {
-    incr stages
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
-      -location $location -buffer_name clock_balance_$stages -net_name clock_balance_net_$stages
-    set stage [[[[lindex $loads 0] getNet] getFirstOutput] getInst]
-    [[$stage findITerm Y] getNet] setSigType CLOCK
-    set loads [list [$stage findITerm A]]
-    set before $chain
-    set chain [expr {[pin_arrival_min [$first_root getName]/A] - [pin_arrival_min [$stage getName]/A]}]
-    set stage_delay [expr {$chain - $before}]
-    puts $report [format "stage %d: %s, chain %.1f ps at the fast corner" $stages [$stage getName] $chain]
-    if {$stage_delay <= 0} {
-      error "clock balance: stage [$stage getName] adds no delay"
+  lassign [boundary_hold] into out
+  puts $report [format "kept: steps 1 to %d, hold into the heads %.1f ps, out of them %.1f ps" $best_step $into $out]
+  set swapped 0
+  foreach undo [lrange $undos 0 [expr {$best_step - 1}]] {
+    foreach pair $undo {
+      lassign $pair inst name
+      puts $report "swapped: [$inst getName] $name -> [[$inst getMaster] getName]"
+      # Same outline and pins: the final round leaves the cell's wires as
+      # they are, as for a cell that did not change.
+      dict set ::before [$inst getName] [cell_place $inst]
+      incr swapped
     }
   }
-  puts $report "stages: $stages"
+  puts $report "cells swapped: $swapped"
   close $report
   foreach line [split [string trim [read [set source [open $report_dir/clock_balance.txt]]]] "\n"] {
     puts "clock balance: $line"
   }
   close $source
-  return $stages
+  return $swapped
 }
