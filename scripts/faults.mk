@@ -8,9 +8,9 @@ FAULTS := $(BUILD)/script_faults
 FAULT_THREADS ?= 2
 FAULT_TARGET_DB ?= $(HEAD_EARLY_DB)
 
-.PHONY: script-faults fault-scan-shift fault-slvt-share fault-flat-timing fault-check-targets
+.PHONY: script-faults fault-scan-shift fault-slvt-share fault-flat-timing fault-check-targets fault-vt-swap
 
-script-faults: fault-scan-shift fault-slvt-share fault-flat-timing fault-check-targets
+script-faults: fault-scan-shift fault-slvt-share fault-flat-timing fault-check-targets fault-vt-swap
 
 # name, command
 define expect_pass
@@ -87,3 +87,21 @@ fault-check-targets: $(FAULT_TARGET_DB)
 		openroad -exit -no_init -no_splash -threads 1 scripts/check_targets.tcl)
 	$(call expect_failure,check_targets_macro_moved,FAIL  macro u_act0,TARGET_DB=$(FAULTS)/check_targets/act0_moved.odb \
 		openroad -exit -no_init -no_splash -threads 1 scripts/check_targets.tcl)
+
+# THRESHOLD-VOLTAGE SWAP
+# The top's balance round swaps clock buffers between Vt variants under
+# their routed wires only where both have the same outline, pins and
+# routing shapes (top_clock_balance.tcl). The good input is the kit's
+# BUFx16f in RVT, taken from its LEF here; the bad one has the first shape
+# of its pin A moved 18 nm east.
+VT_KIT_LEF = $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+fault-vt-swap:
+	@mkdir -p $(FAULTS)/vt_swap
+	awk '/^MACRO BUFx16f_ASAP7_75t_R$$/,/^END BUFx16f_ASAP7_75t_R$$/' $(VT_KIT_LEF) > $(FAULTS)/vt_swap/rvt.lef
+	sed '0,/RECT 0.018 0.225 0.06 0.243/s//RECT 0.036 0.225 0.078 0.243/' $(FAULTS)/vt_swap/rvt.lef > $(FAULTS)/vt_swap/pin_moved.lef
+	@! cmp -s $(FAULTS)/vt_swap/rvt.lef $(FAULTS)/vt_swap/pin_moved.lef
+	$(call expect_pass,vt_swap_good,PLATFORM_DIR=$(FLOW_PLATFORM) VT_LEF=$(FAULTS)/vt_swap/rvt.lef \
+		openroad -exit -no_init -no_splash -threads 1 tests/faults/vt_swap.tcl)
+	$(call expect_failure,vt_swap_pin_moved,differs from BUFx16f_ASAP7_75t_SL in outline,\
+		PLATFORM_DIR=$(FLOW_PLATFORM) VT_LEF=$(FAULTS)/vt_swap/pin_moved.lef \
+		openroad -exit -no_init -no_splash -threads 1 tests/faults/vt_swap.tcl)
