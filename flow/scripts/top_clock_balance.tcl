@@ -37,6 +37,16 @@
 # - then the heads' branch, from the clk port buffer's net to the heads' clk
 #   pins, swapped to SLVT (faster) a whole level at a time, so that the
 #   eight heads move together.
+# The round's session opens the incremental global route before the repair
+# (route_final.tcl), and at its end the global route takes up the wires of
+# every net on a cell whose master changed, a Vt swap too: on the first run
+# of this round the 14 nets of the trunk and the heads' branch (every level
+# that a step had swapped, kept or not) lost their wires, and the next
+# round's extraction read them as bare pins (hold -149.9 ps at SS). The
+# swaps are therefore made with the incremental mode closed, and it is
+# opened again for the rest of the round; after the round's global route,
+# every net on a swapped cell must still have its wires, or the round stops.
+#
 # After each step the worst hold slack across the heads' boundary (into
 # the heads' pins and from their clk pins, both corners loaded, on the
 # extracted wires) is read, and the steps up to the best of them are kept;
@@ -243,9 +253,31 @@ proc head_branch_levels {} {
   return $levels
 }
 
+# The nets on the swapped cells, checked after the round's global route.
+if {[info commands ::balance_global_route] eq ""} {
+  rename ::global_route ::balance_global_route
+  proc ::global_route {args} {
+    ::balance_global_route {*}$args
+    if {"-end_incremental" in $args && [info exists ::balance_nets]} {
+      set lost {}
+      foreach net $::balance_nets {
+        if {[$net getWire] eq "NULL"} {
+          lappend lost [$net getName]
+        }
+      }
+      if {[llength $lost]} {
+        error "clock balance: the global route took up the wires of [llength $lost] nets on swapped cells: $lost"
+      }
+      puts "clock balance: the [llength $::balance_nets] nets on swapped cells keep their wires"
+    }
+  }
+}
+
 proc balance_head_clock {report_dir} {
   global block
   clear_clock_rules
+  # Closed while the cells are swapped (see above).
+  global_route -end_incremental
   set report [open $report_dir/clock_balance.txt w]
   set steps {}
   foreach inst [register_trunk [register_root_cells]] {
@@ -294,6 +326,21 @@ proc balance_head_clock {report_dir} {
     }
   }
   puts $report "cells swapped: $swapped"
+  set ::balance_nets {}
+  foreach undo [lrange $undos 0 [expr {$best_step - 1}]] {
+    foreach pair $undo {
+      foreach iterm [[lindex $pair 0] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $::balance_nets} {
+          if {[$net getWire] eq "NULL"} {
+            error "clock balance: [$net getName] on a swapped cell has no wires"
+          }
+          lappend ::balance_nets $net
+        }
+      }
+    }
+  }
+  global_route -start_incremental
   close $report
   foreach line [split [string trim [read [set source [open $report_dir/clock_balance.txt]]]] "\n"] {
     puts "clock balance: $line"
