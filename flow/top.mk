@@ -69,7 +69,8 @@ cts-top: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/reports/4_cts/timing.txt
 route-top: $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/reports/5_1_grt/timing.txt
 final-top: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/reports/6_final/timing.txt
 
-.SECONDARY: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_3_clock.odb $(TOP_BUILD)/5_3_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef
+.SECONDARY: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_3_clock.odb $(TOP_BUILD)/5_3_final.odb $(TOP_BUILD)/5_4_repeaters.odb \
+	$(TOP_BUILD)/5_5_timing.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef
 
 $(HEAD_PLACEHOLDER): flow/scripts/top_placeholder_head.tcl
 	@mkdir -p $(@D)
@@ -182,6 +183,14 @@ $(TOP_BUILD)/final_eco.stamp: flow-stamps $(TOP_BUILD)/5_3_final.odb $(TOP_HEAD_
 	$(call content_stamp,$(TOP_BUILD)/5_3_final.odb $(TOP_BUILD)/reports/5_3_final/drc.rpt $(TOP_FINAL_SCRIPTS) \
 		flow/scripts/net_names.tcl,$(word 3,$(TOP_FINAL_ROUNDS)) $(TOP_DRC_REPAIR_ROUNDS))
 
+$(TOP_BUILD)/closure_timing.stamp: flow-stamps $(TOP_BUILD)/5_4_repeaters.odb $(TOP_HEAD_LIBS)
+	$(call content_stamp,$(TOP_BUILD)/5_4_repeaters.odb $(TOP_BUILD)/reports/5_4_repeaters/drc.rpt $(TOP_FINAL_SCRIPTS),\
+		$(word 4,$(TOP_FINAL_ROUNDS)) $(TOP_DRC_REPAIR_ROUNDS))
+
+$(TOP_BUILD)/closure_repeaters.stamp: flow-stamps $(TOP_BUILD)/5_5_timing.odb $(TOP_HEAD_LIBS)
+	$(call content_stamp,$(TOP_BUILD)/5_5_timing.odb $(TOP_BUILD)/reports/5_5_timing/drc.rpt $(TOP_FINAL_SCRIPTS) \
+		flow/scripts/net_names.tcl,$(word 5,$(TOP_FINAL_ROUNDS)) $(TOP_DRC_REPAIR_ROUNDS))
+
 $(TOP_BUILD)/final.stamp: flow-stamps $(TOP_BUILD)/6_final.odb
 	$(call content_stamp,$(TOP_BUILD)/6_final.odb flow/scripts/final.tcl,)
 
@@ -234,14 +243,21 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/drc_repair.stamp
 		ROUTE_SETUP=top_route_setup.tcl DRC_REPAIR_ROUNDS=$(TOP_DRC_REPAIR_ROUNDS))
 	cat $(TOP_BUILD)/reports/5_route/drc_count.txt
 
-# Repair on extracted wires in three rounds (route_final): the register
-# tree's root delayed against the heads' branch, with the tree's
-# non-default rules taken off before the route (top_clock_balance.tcl),
+# Repair on extracted wires in five rounds (route_final): the register
+# tree's root balanced against the heads' branch (top_clock_balance.tcl),
 # then, as in the head, timing repair and long-wire repeaters on the last
-# slew misses. Each round's wires are extracted in a session of their own;
-# the changed cells' nets are routed again and the DRC repair's rounds mend
-# what that route leaves.
-TOP_FINAL_ROUNDS := balance timing repeaters
+# slew misses, and both once more on the wires that the first pair's routes
+# left. Each round's wires are extracted in a session of their own; the
+# changed cells' nets are routed again and the DRC repair's rounds mend what
+# that route leaves. A repeaters round also takes up the wires of the nets
+# in the violations that the round before it left, and routes them afresh.
+# The second pair is there because the first timing round's route ended
+# with violations along the spine, and the repeaters round that routed them
+# clean moved enough wires to leave three setup endpoints (-12.4 ps at SS)
+# and 14 slew pins (6 above the limit) that no repair had seen (record
+# *Read data across a core reset*). A round with nothing to mend routes
+# nothing and writes its input again.
+TOP_FINAL_ROUNDS := balance timing repeaters timing repeaters
 
 $(TOP_BUILD)/reports/5_route/drc.rpt: $(TOP_BUILD)/5_route.odb
 	test -f $@
@@ -250,6 +266,12 @@ $(TOP_BUILD)/reports/5_3_clock/drc.rpt: $(TOP_BUILD)/5_3_clock.odb
 	test -f $@
 
 $(TOP_BUILD)/reports/5_3_final/drc.rpt: $(TOP_BUILD)/5_3_final.odb
+	test -f $@
+
+$(TOP_BUILD)/reports/5_4_repeaters/drc.rpt: $(TOP_BUILD)/5_4_repeaters.odb
+	test -f $@
+
+$(TOP_BUILD)/reports/5_5_timing/drc.rpt: $(TOP_BUILD)/5_5_timing.odb
 	test -f $@
 
 # $(1) is the round's input stage, $(2) its output stage, $(3) the round.
@@ -271,8 +293,15 @@ $(TOP_BUILD)/5_3_clock.odb: $(TOP_BUILD)/clock_balance.stamp
 $(TOP_BUILD)/5_3_final.odb: $(TOP_BUILD)/final_route.stamp
 	$(call top_final_round,5_3_clock,5_3_final,$(word 2,$(TOP_FINAL_ROUNDS)))
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/final_eco.stamp
-	$(call top_final_round,5_3_final,6_final,$(word 3,$(TOP_FINAL_ROUNDS)))
+$(TOP_BUILD)/5_4_repeaters.odb: $(TOP_BUILD)/final_eco.stamp
+	$(call top_final_round,5_3_final,5_4_repeaters,$(word 3,$(TOP_FINAL_ROUNDS)))
+	$(call net_names,$@)
+
+$(TOP_BUILD)/5_5_timing.odb: $(TOP_BUILD)/closure_timing.stamp
+	$(call top_final_round,5_4_repeaters,5_5_timing,$(word 4,$(TOP_FINAL_ROUNDS)))
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/closure_repeaters.stamp
+	$(call top_final_round,5_5_timing,6_final,$(word 5,$(TOP_FINAL_ROUNDS)))
 	$(call net_names,$@)
 
 # FINAL FILES
