@@ -70,7 +70,7 @@ route-top: $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/reports/5_1_grt/timing.txt
 final-top: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/reports/6_final/timing.txt
 
 .SECONDARY: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_3_clock.odb $(TOP_BUILD)/5_3_final.odb $(TOP_BUILD)/5_4_repeaters.odb \
-	$(TOP_BUILD)/5_5_timing.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef
+	$(TOP_BUILD)/5_5_timing.odb $(TOP_BUILD)/5_6_repeaters.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef
 
 $(HEAD_PLACEHOLDER): flow/scripts/top_placeholder_head.tcl
 	@mkdir -p $(@D)
@@ -191,6 +191,10 @@ $(TOP_BUILD)/closure_repeaters.stamp: flow-stamps $(TOP_BUILD)/5_5_timing.odb $(
 	$(call content_stamp,$(TOP_BUILD)/5_5_timing.odb $(TOP_BUILD)/reports/5_5_timing/drc.rpt $(TOP_FINAL_SCRIPTS) \
 		flow/scripts/net_names.tcl,$(word 5,$(TOP_FINAL_ROUNDS)) $(TOP_DRC_REPAIR_ROUNDS))
 
+$(TOP_BUILD)/closure.stamp: flow-stamps $(TOP_BUILD)/5_6_repeaters.odb $(TOP_HEAD_LIBS)
+	$(call content_stamp,$(TOP_BUILD)/5_6_repeaters.odb $(TOP_BUILD)/reports/5_6_repeaters/drc.rpt $(TOP_FINAL_SCRIPTS) \
+		flow/scripts/top_closure_setup.tcl flow/scripts/net_names.tcl,timing closure $(TOP_DRC_REPAIR_ROUNDS))
+
 $(TOP_BUILD)/final.stamp: flow-stamps $(TOP_BUILD)/6_final.odb
 	$(call content_stamp,$(TOP_BUILD)/6_final.odb flow/scripts/final.tcl,)
 
@@ -257,6 +261,11 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/drc_repair.stamp
 # and 14 slew pins (6 above the limit) that no repair had seen (record
 # *Read data across a core reset*). A round with nothing to mend routes
 # nothing and writes its input again.
+# The closure round after them is a timing round whose slew repair first
+# gives a net's slow loads on the extracted wires a buffer of their own
+# (top_closure_setup.tcl): the second pair left one setup endpoint at
+# -0.4 ps and three clock gates' test enables at up to 334.9 ps of slew,
+# which neither kind of round mends.
 TOP_FINAL_ROUNDS := balance timing repeaters timing repeaters
 
 $(TOP_BUILD)/reports/5_route/drc.rpt: $(TOP_BUILD)/5_route.odb
@@ -274,14 +283,18 @@ $(TOP_BUILD)/reports/5_4_repeaters/drc.rpt: $(TOP_BUILD)/5_4_repeaters.odb
 $(TOP_BUILD)/reports/5_5_timing/drc.rpt: $(TOP_BUILD)/5_5_timing.odb
 	test -f $@
 
-# $(1) is the round's input stage, $(2) its output stage, $(3) the round.
+$(TOP_BUILD)/reports/5_6_repeaters/drc.rpt: $(TOP_BUILD)/5_6_repeaters.odb
+	test -f $@
+
+# $(1) is the round's input stage, $(2) its output stage, $(3) the round,
+# $(4) the round's session if not top_final_setup.tcl.
 define top_final_round
 	@mkdir -p $(TOP_BUILD)/logs
 	$(TOP_ENV) INPUT_DB=$(TOP_BUILD)/$(1).odb OUTPUT_SPEF=$(TOP_BUILD)/$(1).spef \
 		$(TOP_OPENROAD) flow/scripts/extract.tcl > $(TOP_BUILD)/logs/$(1)_extract.log 2>&1 \
 		|| { tail -20 $(TOP_BUILD)/logs/$(1)_extract.log; exit 1; }
 	rm -f $@.tmp.failed
-	$(call top_route,route_final,$(TOP_BUILD)/$(1).odb,$(2),ROUTE_SETUP=top_final_setup.tcl \
+	$(call top_route,route_final,$(TOP_BUILD)/$(1).odb,$(2),ROUTE_SETUP=$(or $(4),top_final_setup.tcl) \
 		PARASITICS=$(TOP_BUILD)/$(1).spef INPUT_DRC=$(TOP_BUILD)/reports/$(1)/drc.rpt \
 		FINAL_REPAIR=$(3) DRC_REPAIR_ROUNDS=$(TOP_DRC_REPAIR_ROUNDS))
 	cat $(TOP_BUILD)/reports/$(2)/drc_count.txt
@@ -300,8 +313,12 @@ $(TOP_BUILD)/5_4_repeaters.odb: $(TOP_BUILD)/final_eco.stamp
 $(TOP_BUILD)/5_5_timing.odb: $(TOP_BUILD)/closure_timing.stamp
 	$(call top_final_round,5_4_repeaters,5_5_timing,$(word 4,$(TOP_FINAL_ROUNDS)))
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/closure_repeaters.stamp
-	$(call top_final_round,5_5_timing,6_final,$(word 5,$(TOP_FINAL_ROUNDS)))
+$(TOP_BUILD)/5_6_repeaters.odb: $(TOP_BUILD)/closure_repeaters.stamp
+	$(call top_final_round,5_5_timing,5_6_repeaters,$(word 5,$(TOP_FINAL_ROUNDS)))
+	$(call net_names,$@)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/closure.stamp
+	$(call top_final_round,5_6_repeaters,6_final,timing,top_closure_setup.tcl)
 	$(call net_names,$@)
 
 # FINAL FILES
