@@ -603,11 +603,77 @@ One row a run that decided something. Setup figures are at SS with 5% OCV and th
    * - top balance round, root net's guides kept
      - top
      - ee74360
-     - first final round as above, the root net's old guides put back; 105 violations after the route's first iteration, 65 at 30% of its second; running when the session ended
+     - first final round as above, the root net's old guides put back; 105 violations after the route's first iteration, 13 after the seventeenth, the same 13 after three repair rounds; the timing round after it stopped
      - -
      - -
      - -
      - -
-     - 105 (iteration 1)
+     - 13
      - -
+     - read_reset.rst
+   * - top balance round by Vt swaps
+     - top
+     - fdcbc00
+     - second clone: 5 clock buffers swapped (trunk to RVT, three levels of the heads' branch to SLVT), no route; the first form (83d0cef) lost the wires of the swapped cells' nets
+     - -
+     - -
+     - +6.0 FF into the heads, +2.4 out (boundary)
+     - -
+     - 0
+     - -
+     - read_reset.rst
+   * - top timing round, new guides
+     - top
+     - fdcbc00
+     - 11 slew buffers, 24 resized, 19 hold cells; route stuck at 632, the same after a repair round of 6,146 nets; stopped
+     - -48.45 before repair
+     - -
+     - -3.98 before repair
+     - -
+     - 632
+     - -
+     - read_reset.rst
+   * - top timing and repeaters rounds, old guides back
+     - top
+     - ad9a354
+     - timing round 621 left after three repair rounds; repeaters round took up 1,158 nets and routed to 0; GDS
+     - -12.4 SS
+     - -28.4
+     - +12.2 SS, +6.2 FF
+     - -
+     - 0
+     - -
+     - read_reset.rst
+   * - top second timing and repeaters pair
+     - top
+     - 4962604
+     - 9 setup endpoints and 3 slew nets repaired, route 0 after four iterations; repeaters round nothing to do
+     - -0.4 SS
+     - -0.4
+     - +12.2 SS, +6.2 FF
+     - -
+     - 0
+     - -
+     - read_reset.rst
+   * - top closure round
+     - top
+     - 8827647
+     - 1 split buffer on net6383, 21 resized, 1 clone; route 0 after four iterations; GDS, final-top-eco
+     - +5.1 SS
+     - 0
+     - +12.2 SS, +6.2 FF
+     - -
+     - 0
+     - die 312,158
+     - read_reset.rst
+   * - top full runs and project checks on the current RTL
+     - top
+     - 51080a0
+     - lae_top: 29 passed, record failed (figures of 824cfe2), run again with --record, SIGNOFF PASS lae_top; lae_top_eco: killed for memory, its second run stopped before its record check, its third with --record running at landing; flat timing, scan shift, four-state, RTL freeze, targets, SLVT share and views pass
+     - +5.1 SS; flat +4.2
+     - 0
+     - +12.2 SS, +6.2 FF; flat +15.9 SS, +2.0 FF
+     - -
+     - 0 in routing, 0 in the deck
+     - die 312,158
      - read_reset.rst

@@ -45,19 +45,19 @@ lae_top,bench_conv_macs_per_cycle_kh14,187
 lae_top,bench_conv_macs_per_cycle_kh15,192
 lae_top,bench_tile_to_round_cycles,125
 lae_top,bench_token_layer_cycles,128
-lae_top,cell_area_um2,9447.77
+lae_top,cell_area_um2,9453.85
 lae_top,core_area_um2,310578
 lae_top,die_area_um2,312158
-lae_top,excepted_endpoints,1242
+lae_top,excepted_endpoints,1244
 lae_top,exceptions,16
-lae_top,hold_slack_ns,0.006038
+lae_top,hold_slack_ns,0.006192
 lae_top,max_delays_ns,1.25
 lae_top,period_ns,1.25
-lae_top,power_mw,467.112
-lae_top,setup_slack_ns,0.003472
-lae_top,synth_cells,41384
+lae_top,power_mw,467.275
+lae_top,setup_slack_ns,0.005118
+lae_top,synth_cells,41379
 lae_top,timed_endpoints,36854
-lae_top,wire_length_um,1.00351e+06
+lae_top,wire_length_um,1.00232e+06
 lae_top_eco,bench_conv_macs_per_cycle,192
 lae_top_eco,bench_conv_macs_per_cycle_kh10,164
 lae_top_eco,bench_conv_macs_per_cycle_kh11,171
