@@ -669,7 +669,7 @@ One row a run that decided something. Setup figures are at SS with 5% OCV and th
    * - top full runs and project checks on the current RTL
      - top
      - 51080a0
-     - lae_top: 29 passed, record failed (figures of 824cfe2), run again with --record, SIGNOFF PASS lae_top; lae_top_eco: killed for memory, its second run stopped before its record check, its third with --record running at landing; flat timing, scan shift, four-state, RTL freeze, targets, SLVT share and views pass
+     - lae_top: 29 passed, record failed (figures of 824cfe2), run again with --record, SIGNOFF PASS lae_top; lae_top_eco: killed for memory, its second run stopped before its record check, its third with --record, alone, SIGNOFF PASS lae_top_eco; flat timing, scan shift, four-state, RTL freeze, targets, SLVT share and views pass
      - +5.1 SS; flat +4.2
      - 0
      - +12.2 SS, +6.2 FF; flat +15.9 SS, +2.0 FF

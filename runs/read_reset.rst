@@ -121,8 +121,12 @@ In the second clone, after ``make final-top`` (16:05), with both heads' full run
       SIGNOFF PASS lae_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
 
   with the figures of the run before it (DRC 4,614 s). It wrote ``runs/signoff.csv``'s rows of ``lae_top`` (excepted endpoints 1,244, setup +5.1 ps, hold +6.2 ps, 467.3 mW, 9,453.85 um2 of cells, 1.00232e6 um of wire).
-- ``signoff run signoff/lae_top_eco.toml -j 6`` (18:49), its out-of-memory score raised again: size to lvs passed (``frozen``: 0 cells added, moved or rerouted against the base top), and it was stopped at 19:27, before its DRC, since its ``record`` check would fail as the base top's did (excepted endpoints recorded as 1,242 for ``lae_top_eco`` too). ``signoff run signoff/lae_top_eco.toml -j 14 --record`` started at 19:28 and was running when this was written; ``signoff/pending`` lists the checks that no run of the changed top has reached (mutants, drc, levels, goals, record).
+- ``signoff run signoff/lae_top_eco.toml -j 6`` (18:49), its out-of-memory score raised again: size to lvs passed (``frozen``: 0 cells added, moved or rerouted against the base top), and it was stopped at 19:27, before its DRC, since its ``record`` check would fail as the base top's did (excepted endpoints recorded as 1,242 for ``lae_top_eco`` too). ``signoff run signoff/lae_top_eco.toml -j 14 --record`` (19:28 to 20:30, alone from 19:21 on; DRC 3,329 s)::
 
-Not done on the current RTL: a full run of ``lae_top_eco`` to its end, and ``make signoff`` as one make in a clone whose build folder began empty (the stages ran across three sessions and two clones, each stage once, as recorded above). The second clone's build folder holds every stage and both full runs' folders.
+      SIGNOFF PASS lae_top_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
 
-CI (``.ci/run`` on a clean clone, empty HOME) passed at commit ea27b25 in 22 min 8 s, at commit d560154 in 24 min 43 s beside the top's route, at commit d8fc1f6 in 23 min 22 s, at commit fdcbc00 in 22 min 58 s, and at commit 51080a0 in 32 min 57 s beside both tops' full runs. The commits after 51080a0 change run records, the README, the layout picture, ``runs/signoff.csv`` and the pending list; CI was not run on them.
+  with setup +5.1 ps and hold +6.2 ps as the base, 467.6 mW, and ``frozen`` 7 of 7 (0 cells added, moved or rerouted). It wrote ``runs/signoff.csv``'s rows of ``lae_top_eco``; ``signoff/pending`` is empty again.
+
+Not done on the current RTL: ``make signoff`` as one make in a clone whose build folder began empty (the stages ran across three sessions and two clones, each stage once, as recorded above). The second clone's build folder holds every stage and both full runs' folders.
+
+CI (``.ci/run`` on a clean clone, empty HOME) passed at commit ea27b25 in 22 min 8 s, at commit d560154 in 24 min 43 s beside the top's route, at commit d8fc1f6 in 23 min 22 s, at commit fdcbc00 in 22 min 58 s, and at commit 51080a0 in 32 min 57 s beside both tops' full runs. The commits after 51080a0 change run records, the README, the layout picture, ``runs/signoff.csv`` and the pending list (emptied again at the end); CI was not run on them.

@@ -65,16 +65,16 @@ lae_top_eco,bench_conv_macs_per_cycle_kh14,187
 lae_top_eco,bench_conv_macs_per_cycle_kh15,192
 lae_top_eco,bench_tile_to_round_cycles,125
 lae_top_eco,bench_token_layer_cycles,128
-lae_top_eco,cell_area_um2,9447.77
+lae_top_eco,cell_area_um2,9453.85
 lae_top_eco,core_area_um2,310578
 lae_top_eco,die_area_um2,312158
-lae_top_eco,excepted_endpoints,1242
+lae_top_eco,excepted_endpoints,1244
 lae_top_eco,exceptions,16
-lae_top_eco,hold_slack_ns,0.006038
+lae_top_eco,hold_slack_ns,0.006192
 lae_top_eco,max_delays_ns,1.25
 lae_top_eco,period_ns,1.25
-lae_top_eco,power_mw,467.427
-lae_top_eco,setup_slack_ns,0.003472
-lae_top_eco,synth_cells,41384
+lae_top_eco,power_mw,467.59
+lae_top_eco,setup_slack_ns,0.005118
+lae_top_eco,synth_cells,41379
 lae_top_eco,timed_endpoints,36854
-lae_top_eco,wire_length_um,1.00351e+06
+lae_top_eco,wire_length_um,1.00232e+06
