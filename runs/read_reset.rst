@@ -121,7 +121,7 @@ In the second clone, after ``make final-top`` (16:05), with both heads' full run
       SIGNOFF PASS lae_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
 
   with the figures of the run before it (DRC 4,614 s). It wrote ``runs/signoff.csv``'s rows of ``lae_top`` (excepted endpoints 1,244, setup +5.1 ps, hold +6.2 ps, 467.3 mW, 9,453.85 um2 of cells, 1.00232e6 um of wire).
-- ``signoff run signoff/lae_top_eco.toml -j 6`` (18:49), its out-of-memory score raised again: size to lvs passed (``frozen``: 0 cells added, moved or rerouted against the base top), and it was stopped at 19:27, before its DRC, since its ``record`` check would fail as the base top's did (excepted endpoints recorded as 1,242 for ``lae_top_eco`` too). ``signoff run signoff/lae_top_eco.toml -j 14 --record`` (19:28 to 20:30, alone from 19:21 on; DRC 3,329 s)::
+- ``signoff run signoff/lae_top_eco.toml -j 6`` (18:49), its out-of-memory score raised again: size to lvs passed (``frozen``: 0 cells added, moved or rerouted against the base top), and it was stopped at 19:27, before its DRC, since its ``record`` check would fail as the base top's did (excepted endpoints recorded as 1,242 for ``lae_top_eco`` too). ``signoff run signoff/lae_top_eco.toml -j 14 --record`` (19:28 to 20:30, alone; DRC 3,329 s)::
 
       SIGNOFF PASS lae_top_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
 
